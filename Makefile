@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 8
 
-.PHONY: all model test mutants ci top-early-synth top-early signoff clean
+.PHONY: all model test coverage mutants ci top-early-synth top-early signoff clean
 
 all: test
 
@@ -18,6 +18,9 @@ model:
 # FUNCTION
 test:
 	$(SIGNOFF) run signoff/vtx_top.toml --only lock,design,bench
+
+coverage:
+	$(SIGNOFF) run signoff/vtx_top.toml --only coverage --out build/signoff/vtx_top.coverage
 
 mutants:
 	$(SIGNOFF) run signoff/vtx_top.toml --only mutants --out build/signoff/vtx_top.mutants
@@ -38,7 +41,7 @@ top-early-synth: tile-abstract top-synth
 top-early: top-place
 	$(SIGNOFF) run signoff/vtx_top.toml --early $(TOP_EARLY_INPUT)
 
-ci: test mutants ci-tile top-early-synth
+ci: test coverage mutants ci-tile top-early-synth
 
 # FULL SIGN-OFF
 # Every level from RTL to GDS, the sign-off of each and the project's own

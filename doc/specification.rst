@@ -557,9 +557,10 @@ and an end region on each side.
   west at 40% (run p04). The west is sized lower because its first global
   route at 50% overflowed. The wider current tile takes 11.52 um from the
   two channels together.
-* Die: 3,109.44 x 1,088.64 um, core from (17.76, 18.90) to
-  (3,091.68, 1,069.74), a ratio of 2.86. It is narrower than the plan's 3.2
-  because the tile is 455 um wide, not 575 um.
+* Die: 3,123.36 x 1,088.64 um, core from (17.76, 18.90) to
+  (3,105.60, 1,069.74), a ratio of 2.87, derived by ``make top-outline`` from
+  the tile of 458.40 um (run p07). It is narrower than the plan's 3.2 because
+  the tile is 458 um wide, not 575 um. Runs p04 to p06 used 3,109.44 um.
 * The west and east units are fenced into their own ends, since global
   placement otherwise pulls part of the cluster store east.
 * cl_valid, cl_data, cl_almost_full and scan_in enter on the west edge and

@@ -19,6 +19,7 @@ NORTH_PORTS = {"clk_core", "rst_n", "scan_en", "test_mode"}
 TRANSPARENT = re.compile(r"sg13g2_(buf|dlygate)")
 FLOP = re.compile(r"sg13g2_s?df")
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
+LOCKUP = re.compile(r"sg13g2_dllrq_1$")
 ORIENT = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
     "E": lambda x, y: (y, -x), "W": lambda x, y: (-y, x),
@@ -259,9 +260,14 @@ def main():
             chained[flop[0]] = k
             length += 1
             net = net_of.get((flop[0], "Q"))
-        report(("PIN", end) in reach(net) and length > 0,
-               f"chain {k} runs from {start} through {length} scan flops to "
-               + (end if ("PIN", end) in reach(net) else f"a break after {length} flops"))
+        # The chain ends in one lock-up latch, whose output reaches the scan output.
+        latches = [instance for instance, pin in reach(net)
+                   if pin == "D" and LOCKUP.match(components.get(instance, ("PIN", None))[0])]
+        ended = len(latches) == 1 and ("PIN", end) in reach(net_of.get((latches[0], "Q"), ""))
+        report(ended and length > 0,
+               f"chain {k} runs from {start} through {length} scan flops and "
+               + (f"lock-up latch {latches[0]} to {end}" if ended
+                  else f"{len(latches)} lock-up latches to a break after {length} flops"))
     missed = sorted(set(flops) - set(chained))
     report(not missed, f"{len(chained)} of {len(flops)} flops in the {SCAN_CHAINS} chains"
                        + (f", first missing {missed[0]}" if missed else ""))

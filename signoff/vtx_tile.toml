@@ -55,6 +55,12 @@ what = "unread_input"
 names = ["rs_in_valid[0]", "rs_in_last[0]", "rs_in_vertex[0]", "rs_in_vertex[1]", "rs_in_vertex[2]", "rs_in_vertex[3]", "rs_in_vertex[4]", "rs_in_vertex[5]", "rs_in_vertex[6]", "rs_in_vertex[7]", "rs_in_vertex[8]", "rs_in_vertex[9]", "rs_in_vertex[10]", "rs_in_vertex[11]", "rs_in_vertex[12]", "rs_in_vertex[13]", "rs_in_vertex[14]", "rs_in_vertex[15]"]
 reason = "result lane 0 enters every tile empty and is dropped, since each tile puts its own result on the top lane"
 
+# LOCK-UP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lock-up latch, because the next segment at the top is clocked from another branch"
+
 # The bench runs the whole top around the tile, so the top's memories need their models.
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

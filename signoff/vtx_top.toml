@@ -93,3 +93,9 @@ load_ff = 25
 [[timing.macro_pin]]
 name = ["u_cluster_store/g_bank*/u_sram/u_macro/A_DOUT*", "u_result_store/g_bank*/u_sram/u_macro/A_DOUT*"]
 reason = "the kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for 64 fF that no cell meets; the SDC holds these pins to 0.3 pF"
+
+# LOCK-UP LATCHES
+[[allow]]
+what = "latch"
+names = ["west_lockup_*"]
+reason = "the west end's segment of each scan chain ends in a lock-up latch, because tile 0 is clocked from another branch"

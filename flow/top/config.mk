@@ -33,8 +33,8 @@ export SYNTH_HIERARCHICAL = 1
 
 # FLOORPLAN
 # The outline comes from make top-outline, which derives it from the measured tile, SRAM and logic areas.
-export DIE_AREA = 0 0 3109.44 1088.64
-export CORE_AREA = 17.76 18.90 3091.68 1069.74
+export DIE_AREA = 0 0 3123.36 1088.64
+export CORE_AREA = 17.76 18.90 3105.60 1069.74
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/ties.tcl
