@@ -12,3 +12,4 @@ p05,vtx_top,global route (detailed route stopped),-0.19,-1.39,-0.09,0,,,p05_top_
 t06,vtx_tile,GDS and full sign-off,-0.061,-0.062,0.050,0,0,,t06_tile_first_layout.rst
 t07,vtx_tile,GDS and full sign-off,0.060,0.000,0.075,0,0,304877,t07_tile_signoff.rst
 p06,vtx_top,placement (scan ports behind their buffers),-0.02,-0.04,,,,,p06_top_scan_ports.rst
+t08,vtx_tile,GDS and full sign-off (lock-up latches),0.208,0.000,0.079,0,0,305472,t08_tile_lockup_latches.rst

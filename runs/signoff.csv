@@ -2,15 +2,15 @@ name,figure,value
 vtx_tile,bench_decision_latency_cycles,72
 vtx_tile,bench_event_interval_cycles,35
 vtx_tile,bench_small_event_interval_cycles,4
-vtx_tile,cell_area_um2,304877
+vtx_tile,cell_area_um2,305472
 vtx_tile,core_area_um2,449563
 vtx_tile,die_area_um2,462645
 vtx_tile,excepted_endpoints,0
 vtx_tile,exceptions,5
-vtx_tile,hold_slack_ns,0.074586
+vtx_tile,hold_slack_ns,0.079014
 vtx_tile,period_ns,7.27
-vtx_tile,power_mw,25.8097
-vtx_tile,setup_slack_ns,0.059995
+vtx_tile,power_mw,26.032
+vtx_tile,setup_slack_ns,0.207495
 vtx_tile,synth_cells,19369
-vtx_tile,timed_endpoints,9680
-vtx_tile,wire_length_um,757224
+vtx_tile,timed_endpoints,9692
+vtx_tile,wire_length_um,758970
