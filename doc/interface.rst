@@ -188,3 +188,11 @@ rs_out_*               out  as in   east    lanes 1 to W-1 moved down by one, th
 Every tile input goes into a register with no logic in front of it, and every
 tile output comes from a register, so a path between tiles runs from one port
 register to the next across the channel.
+
+While the tile's ``rst_n`` is low, every bus output (``bc_out_*``, ``pr_out_*``
+and ``rs_out_*``) is zero, from the moment ``rst_n`` falls, because the reset
+clears the port registers asynchronously. The tile leaves reset at the second
+rising edge at which ``rst_n`` is high, since it retimes the release once. The
+cluster file and ``time_tolerance`` load only in cycles with ``bc_in_valid``
+high. In other cycles the broadcast lines are still passed on east, but they
+load nothing.

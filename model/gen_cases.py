@@ -542,6 +542,75 @@ def corner_energies(distance):
     return None
 
 
+def two_squares(rng, low, high, attempts=2000):
+    """A random (dx, dy) within the field whose dx^2 + dy^2 lies in [low, high)."""
+    if high <= 4096:
+        options = [(dx, dy) for dx in range(0, 64) for dy in range(0, 64) if low <= dx * dx + dy * dy < high]
+        return rng.choice(options)
+    for _ in range(attempts):
+        length = math.sqrt(rng.uniform(low, high))
+        angle = rng.uniform(0.0, 0.5 * math.pi)
+        dx = round(length * math.cos(angle))
+        dy = round(length * math.sin(angle))
+        if dx <= 4095 and dy <= 4095 and low <= dx * dx + dy * dy < high:
+            return dx, dy
+    raise SearchError(f"no separation in [{low}, {high})")
+
+
+def odd_factors(product):
+    """Two energies below 2^14 whose product is the odd number given, if any."""
+    for first in range(max(1, -(-product // 16383)) | 1, min(16383, math.isqrt(product)) + 1, 2):
+        if product % first == 0:
+            return first, product // first
+    return None
+
+
+def distance_of_product(product):
+    shift, mantissa = vtx.normalize(product)
+    return vtx.saturate(vtx.scale_distance(vtx.floor_sqrt(mantissa), shift))
+
+
+def lowest_bit_pair(rng, row, attempts=20000):
+    """A pair whose squared separation has bit `row` set and whose energy
+    product is odd, so that row `row` of the product holds the energy
+    product's lowest bit, and whose result moves when that row loses its
+    lowest bit: the product lies less than 2^row above the least product
+    whose root reaches a rounding step."""
+    low_d2, high_d2 = 1 << row, min(1 << (row + 1), 2 * 4095 * 4095 + 1)
+    for _ in range(attempts):
+        dx, dy = two_squares(rng, low_d2, high_d2)
+        d2 = dx * dx + dy * dy
+        shift = rng.randrange(0, 10)
+        root_low, root_high = root_range(shift)
+        root_low = max(root_low, 1)
+        root_high = min(root_high, math.isqrt((d2 * 16383 * 16383) >> (2 * shift)))
+        if root_low > root_high:
+            continue
+        root = rng.randint(root_low, root_high)
+        while root <= root_high and vtx.scale_distance(root, shift) == vtx.scale_distance(root - 1, shift):
+            root += 1
+        if root > root_high or vtx.saturate(vtx.scale_distance(root, shift)) >= vtx.RESULT_SATURATED:
+            continue
+        threshold = (root * root) << (2 * shift)
+        energy = -(-threshold // d2) | 1
+        product = d2 * energy
+        if product - threshold >= 1 << row or energy >= 1 << 28:
+            continue
+        energies = odd_factors(energy)
+        if energies is None:
+            continue
+        if distance_of_product(product) == distance_of_product(product - (1 << row)):
+            continue
+        first, second = energies if rng.random() < 0.5 else energies[::-1]
+        x1, x2 = span(rng, dx * rng.choice((-1, 1)))
+        y1, y2 = span(rng, dy * rng.choice((-1, 1)))
+        pair = [vtx.Cluster(first, x1, y1, 0), vtx.Cluster(second, x2, y2, 0)]
+        trace = vtx.trace_pair(*pair)
+        assert trace.product == product and (trace.d2 >> row) & 1 and trace.energy & 1
+        return pair
+    raise SearchError(f"no pair for the lowest energy bit in row {row}")
+
+
 def case_arith():
     stream = Stream("arith", 104, first_number=0x8000)
     rng = stream.rng
@@ -672,6 +741,19 @@ def case_arith():
                                 rng.choice(edges), rng.choice(edges), rng.choice((0, 1, 2, 254, 255)))
                     for _ in range(16)]
         stream.event(clusters)
+
+    # LOWEST ENERGY BIT IN EVERY PRODUCT ROW
+    # Row i of the vertex product is the energy product shifted by i where bit
+    # i of the squared separation is set. Each pair below has that bit set and
+    # an odd energy product just above a rounding step, so its result shows
+    # whether row i keeps the energy product's lowest bit. Bit 25 of the
+    # squared separation is never set, since 2 * 4095^2 < 2^25.
+    row_rng = random.Random(1041)
+    for row in range(25):
+        for _ in range(2):
+            pair = lowest_bit_pair(row_rng, row)
+            result = vtx.pair_result(*pair, stream.registers[vtx.TIME_TOLERANCE])
+            stream.expect(pair, lambda d, v=result: d.vertex == v and d.count == 2)
     return stream
 
 
@@ -1113,6 +1195,280 @@ def case_random():
     return stream
 
 
+# TILE PORTS
+# The extra tile bench (tb/vtx_tile_tb.sv) drives one tile through its own
+# ports. Each step line is a cycle of the broadcast bus and pair lane 0, or a
+# reset, and the expected file lists the result of every valid pair in order.
+# The tile's arithmetic is the model's; the cluster file and the tolerance
+# follow the specification's Cluster file section and the descriptor layout.
+
+TILE_CYCLE = 0x0
+TILE_RESET = 0x2
+TILE_END = 0xF
+FIELD_MASK = (1 << 46) - 1
+WORD_MASK48 = (1 << 48) - 1
+CONFIG_FLAG = 1 << 47
+ADDRESS_FIELD = 7 << 18
+
+
+def config_descriptor(address, value):
+    return CONFIG_FLAG | (address << 18) | (value & 0x3FFFF)
+
+
+def event_descriptor(rng, count):
+    return ((rng.getrandbits(16) << 31) | (count << 26) | (rng.getrandbits(18) << 8)
+            | rng.getrandbits(8))
+
+
+class TileFile:
+    """Cluster file and time tolerance of one tile, as the specification
+    states them: a cluster word (valid, kind 1) writes entry bc_index, a
+    configuration descriptor for address 3 (valid, kind 0, bit 47 set) loads
+    the tolerance from bits 7:0, and a reset clears both.
+
+    careless names a tile that breaks one of those rules, to show that the
+    case tells it apart: 'entry:E' also loads entry E from the bus lines of a
+    cycle with bc_valid low, 'tolerance_idle' also loads the tolerance from
+    such a cycle, and 'tolerance_late' loads it from the lines of every cycle
+    but a descriptor's, so only from a descriptor that the lines still hold
+    in the next cycle."""
+
+    def __init__(self, careless=None):
+        self.careless = careless
+        self.reset()
+
+    def reset(self):
+        self.entries = [0] * vtx.MAX_CLUSTERS
+        self.tolerance = vtx.REGISTER_RESET[vtx.TIME_TOLERANCE]
+
+    def take(self, bc):
+        valid, kind, index, word = bc
+        looks_like_tolerance = bool(word & CONFIG_FLAG) and (word >> 18) & 7 == vtx.TIME_TOLERANCE
+        if kind and (valid or self.careless == f"entry:{index}"):
+            self.entries[index] = word & FIELD_MASK
+        if self.careless == "tolerance_late":
+            load = looks_like_tolerance and not (valid and not kind)
+        elif self.careless == "tolerance_idle":
+            load = looks_like_tolerance and not kind
+        else:
+            load = looks_like_tolerance and valid and not kind
+        if load:
+            self.tolerance = word & 0xFF
+
+    def result(self, i, j):
+        a = vtx.cluster_from_field(self.entries[i])
+        b = vtx.cluster_from_field(self.entries[j])
+        return vtx.pair_result(a, b, self.tolerance)
+
+
+class TileStream:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.steps = []
+        self.file = TileFile()
+        self.results = []
+        self.loaded_last = False
+
+    def junk_bus(self):
+        rng = self.rng
+        word = rng.getrandbits(48)
+        style = rng.random()
+        if style < 0.3:
+            word = (word & ~ADDRESS_FIELD) | CONFIG_FLAG | (vtx.TIME_TOLERANCE << 18)
+        return (0, int(style > 0.15 and rng.random() < 0.6), rng.randrange(16), word)
+
+    def junk_pair(self):
+        return (0, 0, self.rng.randrange(16), self.rng.randrange(16))
+
+    def cycle(self, bc=None, pair=None):
+        if bc is None:
+            bc = self.junk_bus()
+        if pair is None:
+            pair = self.junk_pair()
+        p_valid, p_last, i, j = pair
+        b_valid, b_kind, b_index, b_word = bc
+        # A pair reads the file in the cycle after it reaches the tile, so it
+        # never shares a cycle with a load, nor follows one at once.
+        if p_valid:
+            assert i < j and not b_valid and not self.loaded_last
+            self.results.append(self.file.result(i, j))
+        self.file.take(bc)
+        self.loaded_last = bool(b_valid)
+        data = ((p_valid << 63) | (p_last << 62) | (i << 58) | (j << 54) | (b_valid << 53) | (b_kind << 52)
+                | (b_index << 48) | (b_word & WORD_MASK48))
+        self.steps.append((TILE_CYCLE, data))
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            self.cycle()
+
+    def reset(self, edges):
+        assert edges >= 3
+        self.steps.append((TILE_RESET, edges))
+        self.file.reset()
+        self.loaded_last = False
+
+    def load(self, clusters, gaps=0.0):
+        self.cycle(bc=(1, 0, 0, event_descriptor(self.rng, len(clusters))))
+        for index, cluster in enumerate(clusters):
+            while self.rng.random() < gaps:
+                self.cycle()
+            self.cycle(bc=(1, 1, index, vtx.cluster_field(cluster)))
+
+    def pairs(self, pairs, gaps=0.0):
+        self.idle(1)
+        for number, (i, j) in enumerate(pairs):
+            while self.rng.random() < gaps:
+                self.cycle()
+            self.cycle(pair=(1, int(number == len(pairs) - 1), i, j))
+        self.idle(1)
+
+    def tolerance(self, value, follow=None):
+        self.cycle(bc=(1, 0, 0, config_descriptor(vtx.TIME_TOLERANCE, value)))
+        if follow is not None:
+            self.cycle(bc=follow)
+
+
+def all_pairs(count):
+    return [(i, j) for j in range(1, count) for i in range(j)]
+
+
+def tile_clusters(rng, count, spread):
+    base = rng.randrange(256)
+    return [vtx.Cluster(rng.randint(1, 16383), rng.randint(FIELD_LOW, FIELD_HIGH), rng.randint(FIELD_LOW, FIELD_HIGH),
+                        (base + rng.randint(-spread, spread)) % 256) for _ in range(count)]
+
+
+def tile_results(steps, careless):
+    """The valid pairs' results of a step list for a tile that is careless in
+    the given way, with a flag for each pair whose result a reset discards."""
+    file = TileFile(careless)
+    results = []
+    waiting = []                     # pairs with the cycles since they were taken
+    for op, data in steps:
+        if op == TILE_RESET:
+            # A result leaves the tile TILE_LATENCY cycles after its pair.
+            for index, cycles in waiting:
+                assert not 18 <= cycles <= 23, "a reset too close to a result's cycle"
+                results[index] = (results[index][0], cycles < 20)
+            waiting = []
+            file.reset()
+            continue
+        if op != TILE_CYCLE:
+            continue
+        waiting = [(index, cycles + 1) for index, cycles in waiting if cycles + 1 < 24]
+        if data >> 63:
+            waiting.append((len(results), 0))
+            results.append((file.result((data >> 58) & 15, (data >> 54) & 15), False))
+        file.take(((data >> 53) & 1, (data >> 52) & 1, (data >> 48) & 15, data & WORD_MASK48))
+    return results
+
+
+def tile_arith_pairs(rng):
+    """Directed pairs of the arith run, each seen here as its own result."""
+    pairs = []
+    for (x1, y1), (x2, y2) in CORNER_PAIRS:
+        for e1, e2 in CORNER_ENERGIES:
+            pairs.append((vtx.Cluster(e1, x1, y1, 0), vtx.Cluster(e2, x2, y2, 0)))
+    for shift in range(vtx.MAX_SHIFT + 1):
+        for _ in range(2):
+            low, high = root_range(shift)
+            while True:
+                geometry = geometry_for_root(rng, rng.randint(max(low, 1), high), shift)
+                if geometry is not None:
+                    break
+            pairs.append(place(rng, geometry))
+    for distance in BELOW_SATURATION[-3:] + ABOVE_SATURATION[:3]:
+        pairs.append(place(rng, pair_with_distance(rng, distance)))
+    for row in range(25):
+        for _ in range(2):
+            pairs.append(tuple(lowest_bit_pair(rng, row)))
+    return pairs
+
+
+def case_tile():
+    stream = TileStream("tile", 113)
+    rng = stream.rng
+    stream.idle(4)
+
+    # DIRECTED ARITHMETIC, EIGHT PAIRS OF CLUSTERS AT A TIME
+    arith = tile_arith_pairs(random.Random(1131))
+    for start in range(0, len(arith), 8):
+        chunk = arith[start:start + 8]
+        stream.load([cluster for pair in chunk for cluster in pair], gaps=0.1)
+        stream.pairs([(2 * k, 2 * k + 1) for k in range(len(chunk))], gaps=0.1)
+
+    # FULL EVENTS, WITH IDLE CYCLES WHOSE BUS LINES ARE NOT A WORD
+    for spread in (2, 3, 200):
+        stream.load(tile_clusters(rng, 16, spread), gaps=0.3)
+        stream.idle(rng.randint(0, 3))
+        stream.pairs(all_pairs(16), gaps=0.1)
+
+    # ONE STRAY CLUSTER INDEX AFTER ANOTHER BETWEEN THE LOADS AND THE PAIRS
+    stream.load(tile_clusters(rng, 16, 3))
+    for index in range(16):
+        stream.cycle(bc=(0, 1, index, rng.getrandbits(48)))
+    stream.pairs([(index, (index + 1) % 16) if index < 15 else (0, 15) for index in range(16)])
+
+    # TIME TOLERANCE: DESCRIPTORS FOLLOWED AT ONCE BY ANOTHER WORD, AND
+    # IDLE LINES THAT LOOK LIKE A DESCRIPTOR FOR ADDRESS 3
+    for old, new in ((6, 2), (2, 9), (9, 0), (0, 128), (128, 5), (5, 6)):
+        stream.tolerance(new, follow=(1, 0, 0, event_descriptor(rng, 4)))
+        clusters = tile_clusters(rng, 4, 0)
+        base = clusters[0].time
+        low, high = sorted((old, new))
+        times = [base, base + low, base + low + 1, base + high + 1]
+        # The event descriptor right behind the configuration descriptor
+        # opens the event, and its clusters follow.
+        for index, cluster in enumerate(with_times(clusters, times)):
+            stream.cycle(bc=(1, 1, index, vtx.cluster_field(cluster)))
+        stream.pairs(all_pairs(4))
+        for address in (0, 1, 2, 4, 5, 6, 7):
+            stream.cycle(bc=(1, 0, 0, config_descriptor(address, rng.getrandbits(18))))
+        stream.cycle(bc=(1, 0, 0, (event_descriptor(rng, 2) & ~ADDRESS_FIELD) | (vtx.TIME_TOLERANCE << 18)))
+        stream.cycle(bc=(0, 0, 0, config_descriptor(vtx.TIME_TOLERANCE, rng.choice((old, new)) ^ 0xC3)))
+        stream.cycle(bc=(0, 1, 0, config_descriptor(vtx.TIME_TOLERANCE, rng.choice((old, new)) ^ 0x3C)))
+        stream.pairs(all_pairs(4))
+    stream.tolerance(0x3FF07, follow=(1, 1, 3, vtx.cluster_field(vtx.Cluster(100, 0, 0, 0))))
+
+    # RESETS IN TRAFFIC
+    for edges in (3, 4, 6):
+        stream.tolerance(rng.choice((0, 1, 2)))
+        clusters = tile_clusters(rng, 16, 12)
+        stream.load(clusters[:12])
+        stream.idle(1)
+        stream.cycle(pair=(1, 0, 0, 1))
+        stream.cycle(pair=(1, 0, 2, 3))
+        for index in range(12, 16):
+            stream.cycle(bc=(1, 1, index, vtx.cluster_field(clusters[index])))
+        stream.reset(edges)
+        stream.idle(3)
+        stream.load(clusters)
+        stream.pairs(all_pairs(16)[:40])
+        stream.idle(10)
+
+    stream.idle(20)
+    return stream
+
+
+def write_tile_case(stream):
+    stream.steps.append((TILE_END, 0))
+    results = tile_results(stream.steps, None)
+    assert [result for result, _ in results] == stream.results
+
+    # Every careless tile of TileFile gets some result wrong that is not discarded.
+    for careless in [f"entry:{index}" for index in range(16)] + ["tolerance_idle", "tolerance_late"]:
+        other = tile_results(stream.steps, careless)
+        assert any(not flushed and mine != theirs for (mine, flushed), (theirs, _) in zip(results, other)), careless
+
+    step_lines = [f"{(op << 64) | data:017x}" for op, data in stream.steps]
+    expect_lines = [f"{len(results):05x}"] + [f"{(flushed << 16) | result:05x}" for result, flushed in results]
+    (CASES / f"{stream.name}.in.hex").write_text("\n".join([NOTE] + step_lines) + "\n")
+    (CASES / f"{stream.name}.expect.hex").write_text("\n".join([NOTE] + expect_lines) + "\n")
+    return len(stream.steps), len(results)
+
+
 CASES_BUILT = (
     case_workload,
     case_latency,
@@ -1134,6 +1490,9 @@ def main():
         stream = build()
         steps, events, words = write_case(stream)
         print(f"{stream.name:10s} {steps:6d} steps {events:4d} events {words:4d} words")
+    stream = case_tile()
+    steps, results = write_tile_case(stream)
+    print(f"{stream.name:10s} {steps:6d} steps {results:4d} pair results")
     return 0
 
 

@@ -216,6 +216,40 @@ class EventAssembly(unittest.TestCase):
         self.assertEqual((decisions[0].orphan, decisions[0].truncated), (0, 0))
 
 
+class TileCase(unittest.TestCase):
+    """The generator's tile file and its directed arithmetic pairs."""
+
+    def test_tile_file_loads(self):
+        import gen_cases as gen
+        file = gen.TileFile()
+        field = vtx.cluster_field(cluster(1000, 5, -5, 7))
+        file.take((0, 1, 3, field))
+        self.assertEqual(file.entries[3], 0)
+        file.take((1, 1, 3, field | (3 << 46)))
+        self.assertEqual(file.entries[3], field)
+        self.assertEqual(file.tolerance, 6)
+        file.take((0, 0, 0, gen.config_descriptor(vtx.TIME_TOLERANCE, 9)))
+        file.take((1, 0, 0, gen.config_descriptor(vtx.Z_MAX, 9)))
+        file.take((1, 0, 0, (vtx.TIME_TOLERANCE << 18) | 9))
+        self.assertEqual(file.tolerance, 6)
+        file.take((1, 0, 0, gen.config_descriptor(vtx.TIME_TOLERANCE, 0x3FF09)))
+        self.assertEqual(file.tolerance, 9)
+        file.reset()
+        self.assertEqual((file.entries[3], file.tolerance), (0, 6))
+
+    def test_lowest_bit_pairs(self):
+        import random
+        import gen_cases as gen
+        rng = random.Random(5)
+        for row in (0, 7, 18, 24):
+            a, b = gen.lowest_bit_pair(rng, row)
+            trace = vtx.trace_pair(a, b)
+            self.assertTrue((trace.d2 >> row) & 1 and trace.energy & 1)
+            self.assertLess(trace.result, vtx.RESULT_SATURATED)
+            self.assertNotEqual(gen.distance_of_product(trace.product),
+                                gen.distance_of_product(trace.product - (1 << row)))
+
+
 class StepFile(unittest.TestCase):
     def test_read_and_run(self):
         lines = ["// generated", f"{vtx.header_word(3, 0):017x}", f"{(vtx.OP_RESET << 64) | 3:017x}",

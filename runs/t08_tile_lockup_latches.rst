@@ -42,8 +42,11 @@ Report lines::
     SIGNOFF OPEN vtx_tile (not signed off): 26 passed; open: mutants
 
 The mutant figure of this run was taken while the arithmetic run's cases
-were being extended, so it is not the score of any committed bench; the
-mutant check is repeated on its own after those tests land. The routed
+were being extended, so it is not the score of any committed bench. With the
+new tests (directed pairs for every product row in the arith run, and a tile
+bench that drives the tile through its own ports) the mutant check alone
+(``--only mutants``) catches 28 of 30 and 20 of 20, and its pending row is
+removed. The two survivors are listed in the README with their reasons. The routed
 picture is ``tile_routed_t08.png``.
 
 The top's scan shift check passes through every chain with the new tile and

@@ -61,6 +61,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lock-up latch, because the next segment at the top is clocked from another branch"
 
+# TILE BENCH
+# In the top bench the scheduler changes the broadcast lines only together with bc_valid, and the neighbors are in
+# reset whenever this tile is, so idle broadcast lines and the tile's outputs in reset never show. This bench drives
+# the tile through its own ports against the interface document (Tile ports), with the model's pair results.
+[[extra_bench]]
+top = "vtx_tile_tb"
+files = ["tb/vtx_tile_tb.sv"]
+plusargs = ["+test=tile"]
+
 # The bench runs the whole top around the tile, so the top's memories need their models.
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
