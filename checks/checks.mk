@@ -11,11 +11,19 @@ CHECK_TILE_ODB ?= $(CHECK_TILE_RESULTS)/$(CHECK_STAGE).odb
 CHECK_TILE_FLOORPLAN ?= $(CHECK_TILE_RESULTS)/2_floorplan.odb
 CHECK_TOP_GDS ?= $(CHECK_TOP_RESULTS)/6_final.gds
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/1_2_yosys.v
+CHECK_BUILD ?= build/checks
+CHECK_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECK_TOP_IR ?= build/signoff/vtx_top/ir
+CHECK_TILE_IR ?= build/signoff/vtx_tile/ir
 
+# The clock check needs a tree (from 4_cts on); the current density check reads sign-off's IR output of the
+# routed layout.
 OWN_CHECKS = check-reset check-reset-netlist check-scan check-layout check-flat-timing \
-             $(if $(filter 6_final,$(CHECK_STAGE)),check-topmetal2-gds)
+             $(if $(filter-out 1_% 2_% 3_%,$(CHECK_STAGE)),check-flat-clock) \
+             $(if $(filter 6_final,$(CHECK_STAGE)),check-topmetal2-gds check-current-density)
 
-.PHONY: own-checks check-reset check-reset-netlist check-scan check-layout check-topmetal2-gds check-flat-timing
+.PHONY: own-checks check-reset check-reset-netlist check-scan check-layout check-topmetal2-gds check-flat-timing \
+        check-flat-clock check-current-density
 
 # RESET
 check-reset:
@@ -37,7 +45,18 @@ check-topmetal2-gds:
 
 # TIMING
 check-flat-timing:
-	$(PYTHON) checks/flat_timing.py $(CHECK_TOP_ODB) $(CHECK_TILE_ODB)
+	$(PYTHON) checks/flat_timing.py $(CHECK_TOP_ODB) $(CHECK_TILE_ODB) --build $(CHECK_BUILD)/timing
+
+# Skew and insertion over every register of the top and the tiles, one OpenSTA session a corner
+check-flat-clock:
+	$(PYTHON) checks/flat_clock.py $(CHECK_TOP_ODB) $(CHECK_TILE_ODB) --build $(CHECK_BUILD)/clock
+
+# POWER GRID
+# DC current of every grid segment and via in sign-off's static IR output against the LEF's DCCURRENTDENSITY,
+# both levels
+check-current-density:
+	$(PYTHON) checks/current_density.py --lef $(CHECK_TECH_LEF) --build $(CHECK_BUILD)/current_density \
+	  --level vtx_tile $(CHECK_TILE_IR) $(CHECK_TILE_ODB) --level vtx_top $(CHECK_TOP_IR) $(CHECK_TOP_ODB)
 
 # ALL
 # Every check runs even after one fails, so that one run gives the whole list.

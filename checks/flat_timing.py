@@ -34,6 +34,54 @@ def run(command, log, environment):
     return result
 
 
+def liberty_files():
+    """Liberty files of each corner: the kit's cells and the flow's mended SRAM views; and the tile's timing view,
+    which the placement estimate of the top needs."""
+    platform = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "ihp-sg13g2" / "lib"
+    srams = ROOT / "build" / "flow" / "top" / "lib"
+    cells = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
+    found = {
+        "slow": [platform / "sg13g2_stdcell_slow_1p08V_125C.lib"]
+                + [srams / f"{cell}_slow_1p08V_125C.lib" for cell in cells],
+        "fast": [platform / "sg13g2_stdcell_fast_1p32V_m40C.lib"]
+                + [srams / f"{cell}_fast_1p32V_m55C.lib" for cell in cells],
+    }
+    abstract = ROOT / "build" / "flow" / "tile" / "abstract" / "vtx_tile_slow.lib"
+    return found, abstract
+
+
+def flat_inputs(top_odb, tile_odb, build, libraries, abstract, report):
+    """Netlist and parasitics of each level in build, as ({level: netlist}, {level: spef}, extracted), or None
+    after a reported failure."""
+    # A routed database has its extracted SPEF beside it. A placed one gets the placement estimate.
+    netlists, parasitics = {}, {}
+    extracted = True
+    for level, database in (("vtx_top", top_odb), ("vtx_tile", tile_odb)):
+        netlists[level] = build / f"{level}.v"
+        netlists[level].unlink(missing_ok=True)
+        environment = dict(os.environ, CHECK_ODB=str(database), CHECK_NETLIST=str(netlists[level]),
+                           CHECK_PORTS=str(build / f"{level}.ports"))
+        beside = database.with_suffix(".spef")
+        if beside.is_file():
+            parasitics[level] = beside
+        else:
+            extracted = False
+            parasitics[level] = build / f"{level}.estimate.spef"
+            parasitics[level].unlink(missing_ok=True)
+            environment["CHECK_SPEF"] = str(parasitics[level])
+            environment["CHECK_LIBS"] = " ".join(str(path) for path in libraries["slow"]
+                                                 + ([abstract] if level == "vtx_top" else []))
+        result = run(["openroad", "-exit", "-no_splash", "-no_init", "-threads", "2",
+                      str(ROOT / "checks" / "write_netlist.tcl")], build / f"{level}.write.log", environment)
+        ok = result is not None and result.returncode == 0 and netlists[level].is_file() \
+            and parasitics[level].is_file()
+        report(ok, f"{level}: netlist and {'extracted' if beside.is_file() else 'placement-estimate'} "
+               f"parasitics from {database}")
+        if not ok:
+            return None
+    return netlists, parasitics, extracted
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("top_odb", type=Path)
@@ -43,50 +91,19 @@ def main():
     args.build = args.build.resolve()
     args.build.mkdir(parents=True, exist_ok=True)
 
-    platform = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "ihp-sg13g2" / "lib"
-    srams = ROOT / "build" / "flow" / "top" / "lib"
-    cells = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
-    libraries = {
-        "slow": [platform / "sg13g2_stdcell_slow_1p08V_125C.lib"]
-                + [srams / f"{cell}_slow_1p08V_125C.lib" for cell in cells],
-        "fast": [platform / "sg13g2_stdcell_fast_1p32V_m40C.lib"]
-                + [srams / f"{cell}_fast_1p32V_m55C.lib" for cell in cells],
-    }
-    abstract = ROOT / "build" / "flow" / "tile" / "abstract" / "vtx_tile_slow.lib"
-    missing = [str(path) for path in [args.top_odb, args.tile_odb, abstract] + libraries["slow"] + libraries["fast"]
-               if not path.is_file()]
+    libraries, abstract = liberty_files()
+    missing = [str(path) for path in [args.top_odb, args.tile_odb, abstract] + libraries["slow"]
+               + libraries["fast"] if not path.is_file()]
     if missing:
         report(False, "missing inputs: " + " ".join(missing))
         finish()
 
     # NETLISTS AND PARASITICS
-    # A routed database has its extracted SPEF beside it. A placed one gets the placement estimate, and its
-    # clocks stay ideal because it has no tree yet.
-    netlists, parasitics = {}, {}
-    extracted = True
-    for level, database in (("vtx_top", args.top_odb), ("vtx_tile", args.tile_odb)):
-        netlists[level] = args.build / f"{level}.v"
-        netlists[level].unlink(missing_ok=True)
-        environment = dict(os.environ, CHECK_ODB=str(database), CHECK_NETLIST=str(netlists[level]),
-                           CHECK_PORTS=str(args.build / f"{level}.ports"))
-        beside = database.with_suffix(".spef")
-        if beside.is_file():
-            parasitics[level] = beside
-        else:
-            extracted = False
-            parasitics[level] = args.build / f"{level}.estimate.spef"
-            parasitics[level].unlink(missing_ok=True)
-            environment["CHECK_SPEF"] = str(parasitics[level])
-            environment["CHECK_LIBS"] = " ".join(str(path) for path in libraries["slow"]
-                                                 + ([abstract] if level == "vtx_top" else []))
-        result = run(["openroad", "-exit", "-no_splash", "-no_init", "-threads", "2",
-                      str(ROOT / "checks" / "write_netlist.tcl")], args.build / f"{level}.write.log", environment)
-        ok = result is not None and result.returncode == 0 and netlists[level].is_file() \
-            and parasitics[level].is_file()
-        report(ok, f"{level}: netlist and {'extracted' if beside.is_file() else 'placement-estimate'} "
-               f"parasitics from {database}")
-        if not ok:
-            finish()
+    # A placed database's clocks stay ideal because it has no tree yet.
+    inputs = flat_inputs(args.top_odb, args.tile_odb, args.build, libraries, abstract, report)
+    if inputs is None:
+        finish()
+    netlists, parasitics, extracted = inputs
     print(f"NOTE clocks are {'propagated' if extracted else 'ideal'}, parasitics "
           f"{'extracted' if extracted else 'estimated from placement'}")
 
@@ -126,4 +143,5 @@ def main():
     finish()
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -622,13 +622,19 @@ edge. The west end segment and each tile chain end in a lock-up latch
 the tree. The RTL declares the scan ports and passes ``scan_in`` straight to
 ``scan_out``, and the flow stitches the chains.
 
+The clock tree of the whole block, the top and every tile together, must
+keep the skew across every register (flip-flops and lock-up latches) within
+0.7 ns and the insertion delay from the clk_core pin within 4.6 ns, at every
+corner.
+
 The top's tree is built in three parts. The SRAM and tile clock pins are
 taken off clk_core before the stock tree is built for the end regions. Each
 tile then gets its own branch from the clock port along the north corridor,
 and each SRAM a leaf buffer fed from the register tree next to it. Last, every
 group (the branch of each clock gate, each ungated leaf, each SRAM and each
 tile, the tile counted with the clock-pin-to-register latency of its timing
-view) is delayed to the latest group with delay cells. The first such tree
+view) is delayed to the latest group with delay cells. The west lock-up latches
+count with the flip-flops of their leaf. The first such tree
 gave an estimated skew of 0.31 ns at the slow corner and 0.35 ns at the fast
 corner across every register of the top and the tiles, and 3.74 ns of
 insertion (run p05, placement parasitics).

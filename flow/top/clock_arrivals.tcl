@@ -29,7 +29,7 @@ proc clock_arrival { pin side } {
   return [expr {1e9 * $found}]
 }
 
-# Every flip-flop, SRAM clock pin and tile, a tile by its pin plus the insertion range of its view, at the latest
+# Every flip-flop, lock-up latch, SRAM clock pin and tile, a tile by its pin plus the insertion range of its view, at the latest
 # (slow) and earliest (fast) arrival
 proc report_clock_arrivals {} {
   sta::worst_slack_cmd max
@@ -41,12 +41,14 @@ proc report_clock_arrivals {} {
   foreach {corner side} {slow max fast min} {
     lassign [tile_insertion $corner] earliest latest
     set registers {}
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "name == CLK"] {
+    set pins [concat [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "name == CLK"] \
+                     [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_dllrq*"] -filter "name == GATE_N"]]
+    foreach pin $pins {
       lappend registers [clock_arrival $pin $side]
     }
     set low [tcl::mathfunc::min {*}$registers]
     set high [tcl::mathfunc::max {*}$registers]
-    puts [format "clock: %s, %d flip-flops %.3f to %.3f ns" $corner [llength $registers] $low $high]
+    puts [format "clock: %s, %d flip-flops and latches %.3f to %.3f ns" $corner [llength $registers] $low $high]
     foreach {name term} $macros {
       set arrival [clock_arrival [get_pins $name/$term] $side]
       if { [[[$block findInst $name] getMaster] getName] eq "vtx_tile" } {

@@ -39,9 +39,12 @@ proc sta_pin { iterm } {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# Flip-flops and the scan lock-up latches, which count as registers for skew
 proc is_flop_clock { iterm } {
-  return [expr {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]
-                && [[$iterm getMTerm] getName] eq "CLK"}]
+  set master [[[$iterm getInst] getMaster] getName]
+  set term [[$iterm getMTerm] getName]
+  return [expr {([string match sg13g2_sdf* $master] && $term eq "CLK")
+                || ([string match sg13g2_dllrq* $master] && $term eq "GATE_N")}]
 }
 
 # The clock gate between the net and the port, if there is one
@@ -172,7 +175,9 @@ proc group_arrivals { side insertion } {
   sta::worst_slack_cmd max
   set heads {}
   set sums {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "name == CLK"] {
+  set pins [concat [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "name == CLK"] \
+                   [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_dllrq*"] -filter "name == GATE_N"]]
+  foreach pin $pins {
     set net [[sta::sta_to_db_pin $pin] getNet]
     if { ![dict exists $heads $net] } {
       set driver [$net getFirstOutput]
