@@ -47,10 +47,17 @@ ci: test coverage mutants ci-tile top-early-synth
 # Every level from RTL to GDS, the sign-off of each and the project's own
 # checks. It takes hours and runs outside CI; each failure is listed in
 # signoff/pending until it is fixed.
+# Both sign-offs and the own checks run even after one fails, so that one run gives every miss.
+# SIGNOFF_ARGS=--record writes the figures of the run into runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: tile-final tile-abstract top-final
-	$(SIGNOFF) run signoff/vtx_tile.toml
-	$(SIGNOFF) run signoff/vtx_top.toml
-	$(MAKE) own-checks
+	@failed=""; \
+	$(SIGNOFF) run signoff/vtx_tile.toml $(SIGNOFF_ARGS) || failed="$$failed vtx_tile"; \
+	$(SIGNOFF) run signoff/vtx_top.toml $(SIGNOFF_ARGS) || failed="$$failed vtx_top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF TARGET PASS"
 
 clean:
 	rm -rf build/flow build/signoff
