@@ -46,7 +46,14 @@ were being extended, so it is not the score of any committed bench. With the
 new tests (directed pairs for every product row in the arith run, and a tile
 bench that drives the tile through its own ports) the mutant check alone
 (``--only mutants``) catches 28 of 30 and 20 of 20, and its pending row is
-removed. The two survivors are listed in the README with their reasons. The routed
+removed. The two survivors are listed in the README with their reasons.
+A second whole run of the tile's sign-off on the same layout, with those
+tests in and without ``--record``, passed every check::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vtx_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+ The routed
 picture is ``tile_routed_t08.png``.
 
 The top's scan shift check passes through every chain with the new tile and
