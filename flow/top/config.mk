@@ -51,6 +51,11 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 
 # CLOCK TREE
+# The tree is built without its default non-default rule. With double spacing on the trunks of the gated trees,
+# the detailed router kept Metal2 spacing markers beside the intake's and the record FIFO's entry clocks for many
+# iterations. CTS_ARGS replaces the common flags, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_macros.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_balance.tcl
 
