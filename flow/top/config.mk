@@ -26,7 +26,8 @@ export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_LIB_DIR)/$(cel
 export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_LIB_DIR)/$(cell)_fast_1p32V_m55C.lib) \
                               $(TILE_ABSTRACT_DIR)/vtx_tile_fast.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
-export ADDITIONAL_GDS = $(foreach cell,$(SRAM_CELLS),$(PLATFORM_DIR)/gds/$(cell).gds)
+TILE_GDS ?= $(PROJECT_DIR)/build/flow/tile/results/ihp-sg13g2/vtx_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(foreach cell,$(SRAM_CELLS),$(PLATFORM_DIR)/gds/$(cell).gds) $(TILE_GDS)
 
 # SYNTHESIS
 export SYNTH_HIERARCHICAL = 1
