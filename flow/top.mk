@@ -64,3 +64,26 @@ top-images:
 	  IMAGE_PREFIX=$(TOP_REPORTS)/5_1_grt MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  IMAGE_ROUTE_TCL="flow/common/fastroute.tcl flow/top/global_route.tcl" \
 	  openroad -gui -no_splash -exit flow/top/images.tcl
+
+# ECO ROUND
+# Repairs the routed top with sign-off's parasitics (make top-eco-parasitics) in the flow variant eco, then runs
+# the flow's finishing steps there. Sign-off reads it with -D variant=eco.
+TOP_ECO_SOURCE ?= base
+TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/vtx_top/eco
+TOP_ECO_SPEF := $(CURDIR)/build/signoff/vtx_top.eco/parasitics
+TOP_ECO_SETUP_MARGIN ?= 0.05
+TOP_ECO_HOLD_MARGIN ?= 0.03
+
+.PHONY: top-eco-parasitics top-eco
+
+top-eco-parasitics:
+	$(SIGNOFF) run signoff/vtx_top.toml -D variant=$(TOP_ECO_SOURCE) --only parasitics --out build/signoff/vtx_top.eco
+
+top-eco:
+	test -f $(TOP_ECO_SPEF)/slow_1p08V_125C.spef || { echo "top-eco: run make top-eco-parasitics first"; exit 1; }
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_WORK)/results/ihp-sg13g2/vtx_top/$(TOP_ECO_SOURCE)/5_route.odb \
+	  $(TOP_WORK)/results/ihp-sg13g2/vtx_top/$(TOP_ECO_SOURCE)/5_route.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl ECO_SPEF_DIR=$(TOP_ECO_SPEF) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

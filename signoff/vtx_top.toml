@@ -33,9 +33,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_tile[0].u_tile/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after synthesis, and the RTL passes scan_in straight to scan_out"
+reason = "scan chains are stitched by the flow after synthesis, and the RTL passes scan_in straight to scan_out; tile 0's scan inputs then come from the west end's lock-up latches"
 
 # PORTS WITHOUT A LOCKED BUDGET IN A MODE
 # The clock and the static controls have drivers only. In func the scan ports
@@ -103,3 +103,22 @@ reason = "the kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a un
 what = "latch"
 names = ["west_lockup_*"]
 reason = "the west end's segment of each scan chain ends in a lock-up latch, because tile 0 is clocked from another branch"
+
+# FORMAT BITS
+[[allow]]
+what = "unread_input"
+names = ["cl_data[46]", "cl_data[47]", "cl_data[51]", "cl_data[52]", "cl_data[53]", "cl_data[54]", "cl_data[55]", "cl_data[56]", "cl_data[57]", "cl_data[58]", "cl_data[59]", "cl_data[60]", "cl_data[61]"]
+reason = "no input word kind uses bits 61:51 or 47:46 (specification, Input stream), so they are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["dec_data[0]", "dec_data[1]", "dec_data[2]", "dec_data[3]", "dec_data[4]", "dec_data[5]", "dec_data[6]"]
+reason = "bits 6:0 of the decision word are zero (specification, Decision word)"
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.chain"]
+modes = ["func"]
+reason = "the block's reset is asserted asynchronously and released through the two-stage synchronizer"

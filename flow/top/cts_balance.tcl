@@ -160,10 +160,18 @@ foreach net [$block getNets] {
     lappend mixed $net $flops
   }
 }
+# The buffer stands at the middle of its flip-flops. At the driver, one such leaf on the corridor clocked a flop of
+# the cluster store about 1,400 um away with a 274 ps edge.
 set split 0
 foreach {net flops} $mixed {
-  lassign [clock_location [$net getFirstOutput]] x y
-  add_buffer $net $flops sg13g2_buf_8 $x $y clock_leaf
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $flops {
+    lassign [clock_location $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  add_buffer $net $flops sg13g2_buf_8 [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] clock_leaf
   incr split
 }
 puts "clock: $split mixed tree nets given a leaf buffer for their flip-flops"
@@ -264,5 +272,11 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_arrivals
+
+# LONG WIRES
+# The west end's logic channel is 1,000 um tall. A gate of the scheduler in its north drove the SRAM address
+# flops in its south over 690 um of wire, with a 3 ns edge and 2.3 ns of delay at sign-off, which the repair at global
+# route had not seen. Such nets are buffered before the timing repair.
+repair_design -max_wire_length 400 -match_cell_footprint
 
 source $::env(TOP_FLOW_DIR)/../common/post_cts.tcl
