@@ -324,6 +324,19 @@ def main():
         report(False, "missing inputs: " + " ".join(missing))
         finish()
 
+    # CLOCK-TO-OUTPUT DELAY
+    # The kit's models switch Q in zero time. Behind a routed clock tree a flop's clock then arrives some delta
+    # cycles after its neighbour's, which already shows the next bit, and whole stretches of a chain shift twice.
+    # A run-time copy of the cell models gives every register output 50 ps.
+    text = models[-1].read_text()
+    delayed = re.sub(r"\b(buf|not) \((Q|Q_N), int_fwire_IQ\);", r"\1 #0.05 (\2, int_fwire_IQ);", text)
+    changed = sum(1 for _ in re.finditer(r"#0\.05 \((Q|Q_N), int_fwire_IQ\)", delayed))
+    report(changed > 0, f"{changed} register outputs of the kit's cell models given 50 ps for the simulation")
+    if changed == 0:
+        finish()
+    models[-1] = args.build / "sg13g2_stdcell_q_delay.v"
+    models[-1].write_text(delayed)
+
     # NETLISTS FROM THE DATABASES
     netlists, ports = {}, {}
     for level, database in (("vtx_top", args.top_odb), ("vtx_tile", args.tile_odb)):

@@ -153,14 +153,12 @@ Status
   assertions named have not fired.
 * R5, R6 and R8: the top was placed on its floorplan with the macro
   orientation and pin sides of R5 and the grid of R6, and check_power_grid
-  passes. After its clock tree the global route has no overflow (run p05).
-  The detailed route of the top has not been finished, so R5 and R8 stay
-  open until it routes.
+  passes. The top routes to GDS with no router marker, and its LVS and
+  routing checks pass (run p09).
 * R7: the tile was sized from its synthesis at 58% of its core and routed at
-  67.8% (run t07).
-* R9: the lock-up latch at the end of the west segment is in the top's
-  chains, and the scan shift passes through every chain. The tiles' own
-  latches are not in yet, and shift-mode hold across the row has been timed
-  only at placement, with ideal clocks (+0.168 ns).
+  68% (run t08).
+* R9: every tile chain and the west end segment end in a lock-up latch. The
+  scan shift passes through every chain of the placed top (run t08), and
+  shift-mode hold is part of the top's sign-off slack check at every corner.
 * R12: the budgets are stated. Port timing of the top after its clock tree
   has not been run with the sign-off SDC.
