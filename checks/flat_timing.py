@@ -7,6 +7,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TILES = 4
+UNANNOTATED_LIMIT = 1000
 MODES = ["func", "shift"]
 SECONDS = 1800
 
@@ -112,34 +113,41 @@ def main():
     names[0] = "west end into tile 0"
     names[TILES] = f"tile {TILES - 1} into the east end"
     for mode in MODES:
-        log = args.build / f"{mode}.log"
-        environment = dict(os.environ,
-                           CHECK_SLOW_LIBS=" ".join(str(path) for path in libraries["slow"]),
-                           CHECK_FAST_LIBS=" ".join(str(path) for path in libraries["fast"]),
-                           CHECK_TOP_NETLIST=str(netlists["vtx_top"]), CHECK_TILE_NETLIST=str(netlists["vtx_tile"]),
-                           CHECK_TOP_SPEF=str(parasitics["vtx_top"]), CHECK_TILE_SPEF=str(parasitics["vtx_tile"]),
-                           CHECK_SDC=str(ROOT / "constraints" / f"vtx_top_{mode}.sdc"),
-                           CHECK_PROPAGATED="1" if extracted else "0")
-        result = run(["sta", "-no_splash", "-exit", "-threads", "2", str(ROOT / "checks" / "flat_timing.tcl")], log,
-                     environment)
-        lines = result.stdout.splitlines() if result else []
-        found = [re.match(r"BOUNDARY (\d+) (max|min) (slow|fast) (\S+) (\S+) (\S+)$", line) for line in lines]
-        found = [match for match in found if match]
-        errors = [line for line in (result.stdout + result.stderr).splitlines()
-                  if re.match(r"(Error|\[ERROR)", line)] if result else []
-        if result is None or result.returncode != 0 or "FLAT TIMING DONE" not in lines \
-                or len(found) != 2 * (TILES + 1) or errors:
-            report(False, f"{mode}: the flat session did not finish cleanly, see {log}"
-                   + (f" ({errors[0]})" if errors else ""))
-            continue
-        for match in found:
-            index, check, corner, slack, start, end = match.groups()
-            label = "setup" if check == "max" else "hold"
-            if slack == "none":
-                report(False, f"{mode}: {label} at {corner}, {names[int(index)]}: no constrained path")
+        for corner, check in (("slow", "max"), ("fast", "min")):
+            log = args.build / f"{mode}_{corner}.log"
+            environment = dict(os.environ, CHECK_LIBS=" ".join(str(path) for path in libraries[corner]),
+                               CHECK_CORNER=corner, CHECK_PATH_DELAY=check,
+                               CHECK_TOP_NETLIST=str(netlists["vtx_top"]),
+                               CHECK_TILE_NETLIST=str(netlists["vtx_tile"]),
+                               CHECK_TOP_SPEF=str(parasitics["vtx_top"]), CHECK_TILE_SPEF=str(parasitics["vtx_tile"]),
+                               CHECK_SDC=str(ROOT / "constraints" / f"vtx_top_{mode}.sdc"),
+                               CHECK_PROPAGATED="1" if extracted else "0")
+            result = run(["sta", "-no_splash", "-exit", "-threads", "2", str(ROOT / "checks" / "flat_timing.tcl")],
+                         log, environment)
+            lines = result.stdout.splitlines() if result else []
+            found = [re.match(r"BOUNDARY (\d+) (max|min) (slow|fast) (\S+) (\S+) (\S+)$", line) for line in lines]
+            found = [match for match in found if match]
+            errors = [line for line in (result.stdout + result.stderr).splitlines()
+                      if re.match(r"(Error|\[ERROR)", line)] if result else []
+            if result is None or result.returncode != 0 or "FLAT TIMING DONE" not in lines \
+                    or len(found) != TILES + 1 or errors:
+                report(False, f"{mode} at {corner}: the flat session did not finish cleanly, see {log}"
+                       + (f" ({errors[0]})" if errors else ""))
                 continue
-            report(float(slack) >= 0, f"{mode}: {label} at {corner}, {names[int(index)]}: worst slack {slack} ns "
-                   f"({start} to {end})")
+
+            # Ties, constants and ports have no entry in a SPEF: 535 drivers on the routed top of run p09.
+            unannotated = [int(value) for value in re.findall(r"Found (\d+) unannotated drivers", result.stdout)]
+            report(not unannotated or unannotated[-1] <= UNANNOTATED_LIMIT,
+                   f"{mode} at {corner}: {unannotated[-1] if unannotated else 'no'} drivers without parasitics "
+                   f"(at most {UNANNOTATED_LIMIT})")
+            for match in found:
+                index, check, corner, slack, start, end = match.groups()
+                label = "setup" if check == "max" else "hold"
+                if slack == "none":
+                    report(False, f"{mode}: {label} at {corner}, {names[int(index)]}: no constrained path")
+                    continue
+                report(float(slack) >= 0, f"{mode}: {label} at {corner}, {names[int(index)]}: worst slack {slack} "
+                       f"ns ({start} to {end})")
     finish()
 
 

@@ -1,9 +1,7 @@
-define_corners slow fast
-foreach library $::env(CHECK_SLOW_LIBS) {
-  read_liberty -corner slow $library
-}
-foreach library $::env(CHECK_FAST_LIBS) {
-  read_liberty -corner fast $library
+# One corner a session, with no named corners: with define_corners, read_spef -corner left most of the tiles' nets
+# and some of the top's without parasitics, and the clock paths of the fast corner read 0.48 ns short.
+foreach library $::env(CHECK_LIBS) {
+  read_liberty $library
 }
 read_verilog $::env(CHECK_TILE_NETLIST)
 read_verilog $::env(CHECK_TOP_NETLIST)
@@ -14,12 +12,11 @@ set tiles [lsort -command {apply {{a b} {expr {[regexp -inline {\d+} [get_name $
 
 # PARASITICS
 if { $::env(CHECK_TOP_SPEF) ne "" } {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(CHECK_TOP_SPEF)
-    foreach tile $tiles {
-      read_spef -corner $corner -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
-    }
+  read_spef $::env(CHECK_TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
   }
+  report_parasitic_annotation
 }
 
 read_sdc $::env(CHECK_SDC)
@@ -35,8 +32,8 @@ foreach tile $tiles {
 }
 lappend boundaries [get_pins -of_objects [lindex $tiles end] -filter "direction == output"]
 
-proc worst { check corner pins } {
-  set paths [find_timing_paths -through $pins -path_delay $check -corner $corner -group_path_count 1 \
+proc worst { check pins } {
+  set paths [find_timing_paths -through $pins -path_delay $check -group_path_count 1 \
                -endpoint_path_count 1 -sort_by_slack]
   set found ""
   foreach path $paths {
@@ -53,13 +50,13 @@ proc worst { check corner pins } {
 
 set index 0
 foreach pins $boundaries {
-  foreach {check corner} {max slow min fast} {
-    set found [worst $check $corner $pins]
-    if { $found eq "" } {
-      puts "BOUNDARY $index $check $corner none - -"
-    } else {
-      puts "BOUNDARY $index $check $corner [format %.3f [lindex $found 0]] [lindex $found 1] [lindex $found 2]"
-    }
+  set check $::env(CHECK_PATH_DELAY)
+  set corner $::env(CHECK_CORNER)
+  set found [worst $check $pins]
+  if { $found eq "" } {
+    puts "BOUNDARY $index $check $corner none - -"
+  } else {
+    puts "BOUNDARY $index $check $corner [format %.3f [lindex $found 0]] [lindex $found 1] [lindex $found 2]"
   }
   incr index
 }
