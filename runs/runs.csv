@@ -15,3 +15,4 @@ p06,vtx_top,placement (scan ports behind their buffers),-0.02,-0.04,,,,,p06_top_
 t08,vtx_tile,GDS and full sign-off (lock-up latches),0.208,0.000,0.079,0,0,305472,t08_tile_lockup_latches.rst
 p07,vtx_top,placement (new outline),-0.011,-0.05,-0.45 (ideal clocks; not repaired),,,,p08_top_first_detailed_route.rst
 p08,vtx_top,detailed route (stopped at 1 marker),-0.33 (flow SDC at global route),,0.059,0,1,,p08_top_first_detailed_route.rst
+p09,vtx_top,GDS and full sign-off,-0.898,-13.57,-0.037,0,0,,p09_top_first_signoff.rst
