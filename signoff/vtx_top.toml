@@ -33,9 +33,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "g_tile[0].u_tile/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after synthesis, and the RTL passes scan_in straight to scan_out; tile 0's scan inputs then come from the west end's lock-up latches"
+reason = "scan chains are stitched by the flow after synthesis, and the RTL passes scan_in straight to scan_out"
 
 # PORTS WITHOUT A LOCKED BUDGET IN A MODE
 # The clock and the static controls have drivers only. In func the scan ports
@@ -95,7 +95,7 @@ load_ff = 25
 
 # SRAM READ DATA
 [[timing.macro_pin]]
-name = ["u_cluster_store/g_bank*/u_sram/u_macro/A_DOUT*", "u_result_store/g_bank*/u_sram/u_macro/A_DOUT*"]
+name = ["u_cluster_store/g_bank*.u_sram/u_macro/A_DOUT*", "u_result_store/g_bank*.u_sram/u_macro/A_DOUT*"]
 reason = "the kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for 64 fF that no cell meets; the SDC holds these pins to 0.3 pF"
 
 # LOCK-UP LATCHES
