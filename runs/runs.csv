@@ -17,3 +17,4 @@ p07,vtx_top,placement (new outline),-0.011,-0.05,-0.45 (ideal clocks; not repair
 p08,vtx_top,detailed route (stopped at 1 marker),-0.33 (flow SDC at global route),,0.059,0,1,,p08_top_first_detailed_route.rst
 p09,vtx_top,GDS and full sign-off,-0.898,-13.57,-0.037,0,0,,p09_top_first_signoff.rst
 p10,vtx_top,GDS and full sign-off,-1.274,-48.54,-0.007,0,0,345790,p10_top_signoff.rst
+r01,both,make signoff from a clean checkout,-1.274,-48.54,-0.007,0,0,345788,r01_make_signoff.rst
