@@ -48,9 +48,22 @@ clock drivers over the SDC's capacitance limit are listed in
 ``signoff/pending``; the record check had no row for the top until the
 recorded run.
 
+With the misses in ``signoff/pending`` and the figures of run r01 in
+``runs/signoff.csv``, a second whole run on this layout (commit ``ec3d3e6``)
+reads::
+
+    SIGNOFF OPEN vtx_top (not signed off): 27 passed; open: equiv, rtl, slack, electrical
+
 The flat skew grew, at the slow corner only: the top's flops arrive from
 2.994 ns, the tiles' from 3.531 ns, so the tree balanced to the views with
 placement parasitics puts the tiles late by about 0.5 ns once extracted.
 
+A stricter copy of the kit's antenna deck (a diode counts only where the
+gate's own metal joins it) was run on the top's GDS with KLayout. It reports
+288 markers of Ant.b, cumulative metal area over gate area, at 64 places in
+the tiles' pin band, with ratios from 201 to 659 against 200. The nets cross
+the tiles' edges, where the tile's abstract gives the top's antenna repair no
+gate area. The sign-off antenna check passes.
+
 The pictures are ``top_placement_p10.png`` and ``top_routed_p10.png``.
-Not run: the strict antenna deck on the top's GDS, Metal density.
+Not run: Metal density.
