@@ -60,6 +60,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_macros.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_balance.tcl
 
+# REPAIR MARGINS
+# Sign-off's extraction gave one SRAM data input an edge 18 ps over its 0.595 ns limit, which the flow's estimate had
+# passed (run p10), so slew repair keeps 10% in hand. Setup repair keeps 0.1 ns for the difference between the flow's
+# parasitics and sign-off's.
+export SLEW_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0.1
+
 # ROUTING
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl

@@ -3,7 +3,9 @@
 # were added or moved. The round reads a variant's routed database and writes its own 5_route.odb, so the flow's
 # finishing steps can run on it unchanged. It has not yet produced a database: with an incremental global route the
 # resizer stopped with RSZ-0074 on nets whose stored guides miss the router's antenna diodes, and without one
-# OpenROAD crashes in GlobalRouter::addDirtyNet at the first resized cell (run p10).
+# OpenROAD crashes in GlobalRouter::addDirtyNet at the first resized cell (run p10). It crashed there again with
+# placement parasitics estimated ahead of read_spef (run p10, second round), so the router's database callback is
+# registered whatever the parasitics' source.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
