@@ -8,16 +8,7 @@ set port_net [[$block findBTerm clk_core] getNet]
 set corridor_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 20.0}]
 set repeater_span 300.0   ;# um of corridor between branch repeaters
 set tolerance 0.08        ;# ns of imbalance left alone
-set heavy_net_pf 0.25     ;# estimated load above which a tree net gets a second driver (the SDC allows 0.3 pF)
 source $::env(TOP_FLOW_DIR)/clock_arrivals.tcl
-
-# CLOCK WIRE ESTIMATE
-# The tree's long nets are routed on the upper layers. With the platform's clock wire (about Metal2's resistance),
-# the placed estimate of run p10 put its flip-flops at 3.59 to 3.79 ns at the slow corner, while sign-off's
-# extraction of the routed top put them at 2.99 to 3.71; with Metal4's resistance and capacitance the same routed
-# database read 2.98 to 3.70. The balancing below, and the timing repair that follows it in this stage, therefore
-# estimate clock wires as Metal4.
-set_wire_rc -clock -layer Metal4
 
 proc clock_location { iterm } {
   lassign [$iterm getAvgXY] found x y
@@ -185,101 +176,6 @@ foreach {net flops} $mixed {
 }
 puts "clock: $split mixed tree nets given a leaf buffer for their flip-flops"
 
-# LONG WIRES
-# The west end's logic channel is 1,000 um tall. A gate of the scheduler in its north drove the SRAM address
-# flops in its south over 690 um of wire, with a 3 ns edge and 2.3 ns of delay at sign-off, which the repair at global
-# route had not seen. Such nets are buffered before the timing repair. This also buffers the tree's long nets, so it
-# runs ahead of the balancing: in run p10 it ran after it, and the leaves behind one such buffer arrived 0.6 ns early.
-estimate_parasitics -placement
-repair_design -max_wire_length 400 -match_cell_footprint
-
-# HEAVY TREE NETS
-# The SDC limits every net to 0.3 pF, which the tree builder does not read: at sign-off of run p10 four tree drivers
-# carried up to 388 fF, one of them a long-wire buffer on the corridor driving leaves 1,600 um away. Each tree net
-# whose estimate passes heavy_net_pf gets a second driver of its driver's master, fed from the same net, for the
-# half of its loads on the far side along the wider spread; the balancing that follows sees both.
-proc tree_nets {} {
-  set block [ord::get_db_block]
-  set nets {}
-  set queue [list [[$block findBTerm clk_core] getNet]]
-  while { [llength $queue] } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if { $net == "NULL" || [lsearch -exact $nets $net] >= 0 } {
-      continue
-    }
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] } {
-        lappend queue [[$inst findITerm X] getNet]
-      } elseif { [string match *gcp* $master] && [[$iterm getMTerm] getName] eq "CLK" } {
-        lappend queue [[$inst findITerm GCLK] getNet]
-      }
-    }
-  }
-  return $nets
-}
-
-proc net_load_pf { net } {
-  sta::redirect_string_begin
-  report_net -digits 4 [$net getName]
-  set text [sta::redirect_string_end]
-  if { ![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> low - high] } {
-    error "clock: no capacitance in the report of net [$net getName]: $text"
-  }
-  return [expr {$high ne "" ? $high : $low}]
-}
-
-for {set round 1} {$round <= 6} {incr round} {
-  estimate_parasitics -placement
-  set heavy 0
-  foreach net [tree_nets] {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || [[$driver getMTerm] getName] ne "X" || [set load_pf [net_load_pf $net]] <= $heavy_net_pf } {
-      continue
-    }
-    puts [format "clock: net %s carries %.3f pF" [$net getName] $load_pf]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { $iterm != $driver } {
-        lappend loads [concat [clock_location $iterm] [list $iterm]]
-      }
-    }
-    if { [llength $loads] < 2 } {
-      continue
-    }
-    set xs [lmap load $loads { lindex $load 0 }]
-    set ys [lmap load $loads { lindex $load 1 }]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-                    >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-    lassign [clock_location $driver] driver_x driver_y
-    set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
-    # Loads by distance from the driver along that axis; the far half moves
-    set loads [lsort -real -index end [lmap load $loads { list {*}$load [expr {abs([lindex $load $axis] - $driver_at)}] }]]
-    set far [lrange $loads [expr {[llength $loads] / 2}] end]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $far {
-      set sum_x [expr {$sum_x + [lindex $load 0]}]
-      set sum_y [expr {$sum_y + [lindex $load 1]}]
-    }
-    set inst [$driver getInst]
-    set input [[$inst findITerm A] getNet]
-    add_buffer $input [lmap load $far { lindex $load 2 }] [[$inst getMaster] getName] \
-      [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}] clock_split
-    incr heavy
-  }
-  puts "clock: round $round, $heavy tree nets over $heavy_net_pf pF given a second driver"
-  if { $heavy == 0 } {
-    break
-  }
-}
-
 # {head {arrival count}}: each clock gate's branch by the gate's clock pin, each ungated register leaf by the input of
 # its buffer, and each macro by the head of its branch
 proc group_arrivals { side insertion } {
@@ -376,5 +272,11 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_arrivals
+
+# LONG WIRES
+# The west end's logic channel is 1,000 um tall. A gate of the scheduler in its north drove the SRAM address
+# flops in its south over 690 um of wire, with a 3 ns edge and 2.3 ns of delay at sign-off, which the repair at global
+# route had not seen. Such nets are buffered before the timing repair.
+repair_design -max_wire_length 400 -match_cell_footprint
 
 source $::env(TOP_FLOW_DIR)/../common/post_cts.tcl
