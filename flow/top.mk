@@ -71,8 +71,8 @@ top-images:
 TOP_ECO_SOURCE ?= base
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/vtx_top/eco
 TOP_ECO_SPEF := $(CURDIR)/build/signoff/vtx_top.eco/parasitics
-TOP_ECO_SETUP_MARGIN ?= 0.05
-TOP_ECO_HOLD_MARGIN ?= 0.03
+TOP_ECO_MAX_SLEW ?= 0.8
+TOP_ECO_BUFFER ?= sg13g2_buf_8
 
 .PHONY: top-eco-parasitics top-eco
 
@@ -81,9 +81,10 @@ top-eco-parasitics:
 
 top-eco:
 	test -f $(TOP_ECO_SPEF)/slow_1p08V_125C.spef || { echo "top-eco: run make top-eco-parasitics first"; exit 1; }
+	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_WORK)/results/ihp-sg13g2/vtx_top/$(TOP_ECO_SOURCE)/5_route.odb \
-	  $(TOP_WORK)/results/ihp-sg13g2/vtx_top/$(TOP_ECO_SOURCE)/5_route.sdc $(TOP_ECO_RESULTS)/
+	cp -a $(TOP_WORK)/results/ihp-sg13g2/vtx_top/$(TOP_ECO_SOURCE)/. $(TOP_ECO_RESULTS)/
+	rm -f $(TOP_ECO_RESULTS)/6_*
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl ECO_SPEF_DIR=$(TOP_ECO_SPEF) \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	  ECO_MAX_SLEW=$(TOP_ECO_MAX_SLEW) ECO_BUFFER=$(TOP_ECO_BUFFER)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

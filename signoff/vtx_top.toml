@@ -2,12 +2,14 @@ include = "signoff/vtx_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow variant under build/flow/top: base, or eco after a repair round on the routed top
+# The flow variant under build/flow/top: base, or eco after a repair round on the routed top. An ECO round keeps
+# the netlist of the variant it starts from, so the synthesised netlist has a variant of its own.
 [vars]
 variant = "base"
+synth_variant = "base"
 
 [files]
-synth = "build/flow/top/results/ihp-sg13g2/vtx_top/base/1_2_yosys.v"
+synth = "build/flow/top/results/ihp-sg13g2/vtx_top/$synth_variant/1_2_yosys.v"
 odb = "build/flow/top/results/ihp-sg13g2/vtx_top/$variant/6_final.odb"
 gds = "build/flow/top/results/ihp-sg13g2/vtx_top/$variant/6_final.gds"
 

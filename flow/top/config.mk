@@ -62,10 +62,10 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_balance.tcl
 
 # REPAIR MARGINS
 # Sign-off's extraction gave one SRAM data input an edge 18 ps over its 0.595 ns limit, which the flow's estimate had
-# passed (run p10), so slew repair keeps 10% in hand. Setup repair keeps 0.1 ns for the difference between the flow's
-# parasitics and sign-off's.
+# passed (run p10), so slew repair keeps 10% in hand. Setup repair keeps 0.4 ns for the difference between the flow's
+# parasitics and sign-off's: run p11, repaired with 0.1 ns, read +0.098 ns at global route and -0.300 ns at sign-off.
 export SLEW_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.4
 
 # ROUTING
 export MAX_ROUTING_LAYER = Metal5

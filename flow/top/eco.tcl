@@ -1,11 +1,14 @@
 # ECO ROUND
-# Timing repair on the routed top with the sign-off parasitics of each corner, then a route of the nets whose pins
-# were added or moved. The round reads a variant's routed database and writes its own 5_route.odb, so the flow's
-# finishing steps can run on it unchanged. It has not yet produced a database: with an incremental global route the
-# resizer stopped with RSZ-0074 on nets whose stored guides miss the router's antenna diodes, and without one
-# OpenROAD crashes in GlobalRouter::addDirtyNet at the first resized cell (run p10). It crashed there again with
-# placement parasitics estimated ahead of read_spef (run p10, second round), so the router's database callback is
-# registered whatever the parasitics' source.
+# Drive-strength repair on the routed top with the sign-off parasitics of each corner, then a route of the nets whose
+# pins were changed or moved. The round reads a variant's routed database and writes its own 5_route.odb, so the
+# flow's finishing steps can run on it unchanged.
+# History: the resizer's repair_timing never completed here. With an incremental global route it stopped with
+# RSZ-0074 on nets whose stored guides miss the router's antenna diodes; without one OpenROAD crashed in
+# GlobalRouter::addDirtyNet at the first resized cell, also with placement parasitics estimated first (run p10).
+# The round therefore opens an incremental global route, so that the router's database callbacks have a router
+# behind them, and resizes by itself: every cell whose output edge at the slow corner is slower than ECO_MAX_SLEW
+# takes the next drive strength of its own function, and one already at its largest drive a buffer (ECO_BUFFER) beside
+# it for its whole net.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -26,10 +29,78 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 remove_fillers
+global_route -start_incremental
 
-# Setup is repaired by sizing only, and the changed nets are estimated from placement.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# The drivers over the edge limit, from the checker's own report with a temporary limit
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set drivers {}
+foreach line [split $text \n] {
+  if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+    continue
+  }
+  # The slew of a net shows at every pin on it: the net's driver is the cell to resize.
+  set split [string last / $pin]
+  # The report prints instance names as they read; the database keeps their brackets escaped.
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]]
+  set iterm [expr {$split < 0 || $inst == "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+  if { $iterm == "NULL" || [set net [$iterm getNet]] == "NULL" || [set driver [$net getFirstOutput]] == "NULL" } {
+    puts "eco: $pin has no driving cell, left alone"
+    continue
+  }
+  set inst [[$driver getInst] getName]
+  if { [lsearch -exact $drivers $inst] < 0 } {
+    lappend drivers $inst
+  }
+}
+set resized 0
+set ::eco_buffers 0
+foreach name $drivers {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    error "eco: no instance $name"
+  }
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(sg13g2_.+)_([0-9]+)$} $master -> function strength] } {
+    puts "eco: $name ($master) has no drive strengths, left alone"
+    continue
+  }
+  set bigger ""
+  foreach next {2 4 8 16} {
+    if { $next > $strength && [[ord::get_db] findMaster ${function}_$next] != "NULL" } {
+      set bigger ${function}_$next
+      break
+    }
+  }
+  if { $bigger eq "" } {
+    # A cell at its function's largest drive gets a buffer beside it for the whole net instead.
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        set output [$iterm getNet]
+      }
+    }
+    if { $output eq "" } {
+      puts "eco: $name ($master) drives no net, left alone"
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $::env(ECO_BUFFER) -net [get_nets [$output getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_buffer_[incr ::eco_buffers]
+    puts "eco: $name ($master) at its largest drive, $::env(ECO_BUFFER) added on [$output getName]"
+    incr resized
+    continue
+  }
+  replace_cell [get_cells $name] $bigger
+  puts "eco: $name $master -> $bigger"
+  incr resized
+}
+puts "eco: $resized of [llength $drivers] drivers over $::env(ECO_MAX_SLEW) ns resized"
+if { $resized == 0 } {
+  error "eco: nothing to resize"
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -69,14 +140,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: wires of $changed nets removed"
-source $::env(TOP_FLOW_DIR)/../common/fastroute.tcl
-source $::env(TOP_FLOW_DIR)/global_route.tcl
-global_route
+global_route -end_incremental
 
 # ROUTING AND FILL
 source $::env(TOP_FLOW_DIR)/detail_route.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+# Rerouted nets can break the antenna rules again (two nets at ratios just over 200 in the first ECO round on run
+# p12): diodes and a detailed route, until the checker finds none.
+for {set round 1} {$round <= 3} {incr round} {
+  if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log] == 0 } {
+    break
+  }
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
+}
+if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] != 0 } {
+  error "eco: antenna violations remain after three rounds"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
