@@ -18,3 +18,6 @@ p08,vtx_top,detailed route (stopped at 1 marker),-0.33 (flow SDC at global route
 p09,vtx_top,GDS and full sign-off,-0.898,-13.57,-0.037,0,0,,p09_top_first_signoff.rst
 p10,vtx_top,GDS and full sign-off,-1.274,-48.54,-0.007,0,0,345790,p10_top_signoff.rst
 r01,both,make signoff from a clean checkout,-1.274,-48.54,-0.007,0,0,345788,r01_make_signoff.rst
+p11,vtx_top,GDS and full sign-off (one-hot FIFO pointers; clock trunk),-0.300,-9.93,0.042,0,0,328141,p11_top_one_hot_and_trunk.rst
+p12,vtx_top,GDS and full sign-off (setup margin 0.4 ns),-0.349,-2.09,0.015,0,0,328029,p12_top_margin_and_eco.rst
+p12e,vtx_top,ECO round on p12 and full sign-off,-0.072,-0.12,0.016,0,0,329170,p12_top_margin_and_eco.rst

@@ -17,16 +17,16 @@ vtx_tile,wire_length_um,758970
 vtx_top,bench_decision_latency_cycles,72
 vtx_top,bench_event_interval_cycles,35
 vtx_top,bench_small_event_interval_cycles,4
-vtx_top,cell_area_um2,345788
+vtx_top,cell_area_um2,329170
 vtx_top,core_area_um2,3.24483e+06
 vtx_top,die_area_um2,3.40021e+06
 vtx_top,excepted_endpoints,6
 vtx_top,exceptions,9
-vtx_top,hold_slack_ns,-0.006624
+vtx_top,hold_slack_ns,0.015966
 vtx_top,max_delays_ns,7.27
 vtx_top,period_ns,7.27
-vtx_top,power_mw,140.506
-vtx_top,setup_slack_ns,-1.27418
-vtx_top,synth_cells,15285
-vtx_top,timed_endpoints,14301
-vtx_top,wire_length_um,1.65811e+06
+vtx_top,power_mw,138.686
+vtx_top,setup_slack_ns,-0.072284
+vtx_top,synth_cells,13966
+vtx_top,timed_endpoints,14491
+vtx_top,wire_length_um,1.5613e+06
