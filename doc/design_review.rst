@@ -154,13 +154,14 @@ Status
 * R5, R6 and R8: the top was placed on its floorplan with the macro
   orientation and pin sides of R5 and the grid of R6, and check_power_grid
   passes. The top routes to GDS with no router marker, and its DRC, LVS and
-  routing checks pass (runs p09 and p10).
+  routing checks pass (runs p09 to p12e).
 * R7: the tile was sized from its synthesis at 58% of its core and routed at
   68% (run t08).
 * R9: every tile chain and the west end segment end in a lock-up latch. The
   scan shift passes through every chain of the placed top (run t08), and
   shift-mode hold is part of the top's sign-off slack check at every corner.
 * R12: the budgets are stated, and the routed top's port registers lie
-  within 0.47 ns of the mean arrival at the slow corner (limit 0.5 ns, run
-  p10). The flat skew across the top and the tiles misses its limit at the
-  slow corner (0.997 ns against 0.7 ns), so R12 stays open.
+  within 0.14 ns of the mean arrival at the slow corner (limit 0.5 ns, run
+  p12e). The flat skew across the top and the tiles misses its limit at the
+  slow corner (0.823 ns against 0.7 ns, runs p12 and p12e), so R12 stays
+  open.

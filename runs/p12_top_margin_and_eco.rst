@@ -102,5 +102,8 @@ on the ends' utilization (46.7% and 56.6%), check-flat-clock on the slow
 corner's skew (0.823 ns, 0.732 ns without the latches), check-flat-timing on
 the same half-cycle scan path (-0.067 ns).
 
+The same checks on p12e give the same results, with the ends at 46.9% and
+56.8%.
+
 The picture of the routed top is ``top_routed_p12.png``; the ECO round
 changes no picture at this scale.
