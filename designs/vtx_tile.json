@@ -27,39 +27,18 @@
     "sync": false
   },
   "bench": {
-    "top": "vtx_tb",
+    "top": "vtx_tile_tb",
     "files": [
-      "rtl/vtx_sram_256x48.sv",
-      "rtl/vtx_sram_256x64.sv",
-      "rtl/vtx_intake.sv",
-      "rtl/vtx_cluster_store.sv",
-      "rtl/vtx_scheduler.sv",
-      "rtl/vtx_record_fifo.sv",
-      "rtl/vtx_result_packer.sv",
-      "rtl/vtx_result_store.sv",
-      "rtl/vtx_combiner.sv",
-      "rtl/vtx_top.sv",
-      "tb/vtx_tb.sv"
+      "tb/vtx_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
-    "instance": "dut.g_tile[0].u_tile",
+    "seconds": 2,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=pairs",
-      "+test=errors",
-      "+test=arith",
-      "+test=reset",
-      "+test=bursts",
-      "+test=tolerance",
-      "+test=fifo",
-      "+test=full",
-      "+test=pause",
-      "+test=random"
+      "+test=tile",
+      "+test=tile_workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1196,19 +1196,25 @@ def case_random():
 
 
 # TILE PORTS
-# The extra tile bench (tb/vtx_tile_tb.sv) drives one tile through its own
-# ports. Each step line is a cycle of the broadcast bus and pair lane 0, or a
-# reset, and the expected file lists the result of every valid pair in order.
+# The tile bench (tb/vtx_tile_tb.sv) drives one tile through its own ports.
+# Each step line is a cycle of the broadcast bus and pair lane 0, pair lanes 1
+# to 3 for the cycle that follows, or a reset, and the expected file lists the
+# result of every valid pair of lane 0 in order.
 # The tile's arithmetic is the model's; the cluster file and the tolerance
 # follow the specification's Cluster file section and the descriptor layout.
 
 TILE_CYCLE = 0x0
+TILE_LANES = 0x1
 TILE_RESET = 0x2
 TILE_END = 0xF
 FIELD_MASK = (1 << 46) - 1
 WORD_MASK48 = (1 << 48) - 1
 CONFIG_FLAG = 1 << 47
 ADDRESS_FIELD = 7 << 18
+
+
+NUM_TILES = 4                    # pair lanes of the row
+TILE_WORKLOAD_EVENTS = 100
 
 
 def config_descriptor(address, value):
@@ -1281,17 +1287,34 @@ class TileStream:
     def junk_pair(self):
         return (0, 0, self.rng.randrange(16), self.rng.randrange(16))
 
-    def cycle(self, bc=None, pair=None):
+    def cycle(self, bc=None, pair=None, lanes=None):
         if bc is None:
             bc = self.junk_bus()
         if pair is None:
             pair = self.junk_pair()
         p_valid, p_last, i, j = pair
         b_valid, b_kind, b_index, b_word = bc
+
+        # LANES 1 TO 3
+        # A lanes step gives the bench the rest of an issue cycle, and empty
+        # result lanes as at the west end of the row.
+        if lanes is not None:
+            assert len(lanes) < NUM_TILES and all(m_i < m_j for m_i, m_j in lanes)
+            field = 0
+            for lane, (m_i, m_j) in enumerate(lanes):
+                field |= ((1 << 8) | (m_i << 4) | m_j) << (12 * lane)
+            self.steps.append((TILE_LANES, field))
+
+        # LANE 0 AND THE FILE
         # A pair reads the file in the cycle after it reaches the tile, so it
-        # never shares a cycle with a load, nor follows one at once.
-        if p_valid:
+        # never shares a cycle with a load, nor follows one at once. In an
+        # issue cycle the bus may carry a later cluster of the pair's event,
+        # which the pair does not read.
+        if p_valid and lanes is not None:
+            assert i < j and not (b_valid and (not b_kind or b_index in (i, j)))
+        elif p_valid:
             assert i < j and not b_valid and not self.loaded_last
+        if p_valid:
             self.results.append(self.file.result(i, j))
         self.file.take(bc)
         self.loaded_last = bool(b_valid)
@@ -1452,15 +1475,63 @@ def case_tile():
     return stream
 
 
-def write_tile_case(stream):
+def case_tile_workload():
+    """Tile 0 under the traffic of the workload run: events of 16 clusters,
+    broadcast and issued as the specification's Broadcast, Pair issue and
+    Record spacing sections state, with the bus and pair lines held between
+    words as the scheduler's registers hold them."""
+    stream = TileStream("tile_workload", 114)
+    rng = stream.rng
+    held_bus = (0, 0, 0, 0)
+    held_pair = (0, 0, 0, 0)
+    for _ in range(4):
+        stream.cycle(bc=held_bus, pair=held_pair, lanes=[])
+
+    for _ in range(TILE_WORKLOAD_EVENTS):
+        clusters = random_event(rng, 16)
+        words = [(1, 0, 0, event_descriptor(rng, len(clusters)))]
+        words += [(1, 1, index, vtx.cluster_field(cluster)) for index, cluster in enumerate(clusters)]
+        waiting = all_pairs(len(clusters))
+        spacing = max(3, 2 * math.ceil(len(waiting) / 8))
+
+        # Word k goes out in cycle k, so cluster j in cycle j + 1, and its
+        # pairs from cycle j + 2 on, up to NUM_TILES a cycle in colex order.
+        cycle = 0
+        while cycle < len(words) or waiting:
+            if cycle < len(words):
+                bus = words[cycle]
+                held_bus = (0, *bus[1:])
+            else:
+                bus = held_bus
+            issued = []
+            while waiting and len(issued) < NUM_TILES and waiting[0][1] + 2 <= cycle:
+                issued.append(waiting.pop(0))
+            if issued:
+                held_pair = (0, 0, *issued[0])
+                stream.cycle(bc=bus, pair=(1, int(not waiting), *issued[0]), lanes=issued[1:])
+            else:
+                stream.cycle(bc=bus, pair=held_pair, lanes=[])
+            cycle += 1
+
+        # The next descriptor follows the last issue cycle and the record spacing.
+        for _ in range(spacing - cycle):
+            stream.cycle(bc=held_bus, pair=held_pair, lanes=[])
+
+    for _ in range(4):
+        stream.cycle(bc=held_bus, pair=held_pair, lanes=[])
+    return stream
+
+
+def write_tile_case(stream, careless_checked=True):
     stream.steps.append((TILE_END, 0))
     results = tile_results(stream.steps, None)
     assert [result for result, _ in results] == stream.results
 
     # Every careless tile of TileFile gets some result wrong that is not discarded.
-    for careless in [f"entry:{index}" for index in range(16)] + ["tolerance_idle", "tolerance_late"]:
-        other = tile_results(stream.steps, careless)
-        assert any(not flushed and mine != theirs for (mine, flushed), (theirs, _) in zip(results, other)), careless
+    if careless_checked:
+        for careless in [f"entry:{index}" for index in range(16)] + ["tolerance_idle", "tolerance_late"]:
+            other = tile_results(stream.steps, careless)
+            assert any(not flushed and mine != theirs for (mine, flushed), (theirs, _) in zip(results, other)), careless
 
     step_lines = [f"{(op << 64) | data:017x}" for op, data in stream.steps]
     expect_lines = [f"{len(results):05x}"] + [f"{(flushed << 16) | result:05x}" for result, flushed in results]
@@ -1492,6 +1563,9 @@ def main():
         print(f"{stream.name:10s} {steps:6d} steps {events:4d} events {words:4d} words")
     stream = case_tile()
     steps, results = write_tile_case(stream)
+    print(f"{stream.name:10s} {steps:6d} steps {results:4d} pair results")
+    stream = case_tile_workload()
+    steps, results = write_tile_case(stream, careless_checked=False)
     print(f"{stream.name:10s} {steps:6d} steps {results:4d} pair results")
     return 0
 

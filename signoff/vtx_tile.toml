@@ -1,4 +1,7 @@
 include = "signoff/vtx_tile.limits.toml"
+# The tile is judged by its own bench, tb/vtx_tile_tb.sv, against the interface document (Tile ports) and the model's
+# pair results. In the top bench the scheduler changes the broadcast lines only together with bc_valid, and the
+# neighbors are in reset whenever this tile is, so idle broadcast lines and the tile's outputs in reset never show there.
 design = "designs/vtx_tile.json"
 patience = 2
 
@@ -22,9 +25,14 @@ sdc = ["constraints/vtx_tile_shift.sdc"]
 # PORT BUDGETS
 # One set for every tile port, counted from the mean clock arrival and derived from the neighbor tile's port
 # registers across the channel (floorplan notes of the specification).
+# The named entries stand ahead of "*", because the first entry that gives a key binds.
 [[timing.port]]
 name = "clk_core"
 driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.0]    # the top's route from its synchronizer along the corridor
 
 [[timing.port]]
 name = "*"
@@ -33,9 +41,10 @@ output_ns = [0.0, 0.7]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 3.0]
+# POWER
+# The top counts this figure for each of its tiles, so it comes from the run with tile 0's traffic under the workload.
+[power]
+workload = "test=tile_workload"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -60,19 +69,3 @@ reason = "result lane 0 enters every tile empty and is dropped, since each tile 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lock-up latch, because the next segment at the top is clocked from another branch"
-
-# TILE BENCH
-# In the top bench the scheduler changes the broadcast lines only together with bc_valid, and the neighbors are in
-# reset whenever this tile is, so idle broadcast lines and the tile's outputs in reset never show. This bench drives
-# the tile through its own ports against the interface document (Tile ports), with the model's pair results.
-[[extra_bench]]
-top = "vtx_tile_tb"
-files = ["tb/vtx_tile_tb.sv"]
-plusargs = ["+test=tile"]
-
-# The bench runs the whole top around the tile, so the top's memories need their models.
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
