@@ -3,6 +3,7 @@
   "files": [
     "rtl/vtx_pkg.sv",
     "rtl/vtx_clock_gate.sv",
+    "rtl/vtx_scan_lockup.sv",
     "rtl/vtx_reset_sync.sv",
     "rtl/vtx_sram_256x48.sv",
     "rtl/vtx_sram_256x64.sv",

@@ -15,6 +15,8 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf")
 LOCKUP = re.compile(r"sg13g2_dllr")
 TRANSPARENT = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
+# The west lock-up latch takes its data through an AND gate with scan_en, which passes it in shift.
+ENABLE_GATE = re.compile(r"sg13g2_and2_")
 TILE = "vtx_tile"
 OPENROAD_SECONDS = 600
 COMPILE_SECONDS = 900
@@ -134,6 +136,27 @@ class Chain:
         self.inverted = False
 
 
+def driven_by_port(module, drivers, net, port):
+    """Whether a net comes from the port through buffers only."""
+    for _ in range(64):
+        if net == port:
+            return True
+        sources = drivers.get(net, [])
+        if len(sources) != 1:
+            return False
+        instance, _ = sources[0]
+        if instance == "port":
+            return sources[0][1] == port
+        if instance == "assign":
+            net = sources[0][1]
+            continue
+        cell, pins = module.instances[instance]
+        if not TRANSPARENT.match(cell):
+            return False
+        net = pins.get("A")
+    return False
+
+
 def trace(module, drivers, loads, start, outputs, chain, tiles=None):
     """Follow a chain from a net to an output port, returning the port and the net that drives it."""
     net = start
@@ -165,6 +188,8 @@ def trace(module, drivers, loads, start, outputs, chain, tiles=None):
                 elif cell == TILE and pin.startswith("scan_in["):
                     steps.append(("tile", instance, pin, inverted))
                 elif TRANSPARENT.match(cell) and pin == "A":
+                    queue.append((pins.get("X"), inverted))
+                elif ENABLE_GATE.match(cell) and pin == "A" and driven_by_port(module, drivers, pins.get("B"), "scan_en"):
                     queue.append((pins.get("X"), inverted))
                 elif INVERTER.match(cell) and pin == "A":
                     queue.append((pins.get("Y"), not inverted))

@@ -1,6 +1,6 @@
 # SCAN CHAINS
-# Chain k runs from scan_in[k] through the west end, a lock-up latch, chain k of every tile and the east end to
-# scan_out[k]. The stock chain builder would mix the two ends and leave the tiles out, so scan.py orders the flops
+# Chain k runs from scan_in[k] through the west end, the RTL's lock-up latch, chain k of every tile and the east end
+# to scan_out[k]. The stock chain builder would mix the two ends and leave the tiles out, so scan.py orders the flops
 # of each end along its placement and the procedures below make the links.
 set block [ord::get_db_block]
 
@@ -87,19 +87,19 @@ proc scan_to_port { flop port } {
   scan_attach [$buffer findITerm A] $net
 }
 
-# The latch is open while the clock is low, so the tile's first flop sees the west end's data half a cycle late.
-proc scan_lockup { name flop x y tile term } {
-  set block [ord::get_db_block]
-  set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] $name]
-  $latch setLocation $x $y
-  $latch setPlacementStatus PLACED
-  set last [scan_iterm $flop Q]
-  scan_attach [$latch findITerm D] [scan_driven $last scan_q_[incr ::scan_nets]]
-  scan_attach [$latch findITerm GATE_N] [[scan_iterm $flop CLK] getNet]
-  scan_attach [$latch findITerm RESET_B] [[scan_iterm $flop RESET_B] getNet]
-  set net [odb::dbNet_create $block ${name}_q]
-  [$latch findITerm Q] connect $net
-  scan_attach [scan_iterm $tile $term] $net
+# The west end's last flop feeds the lock-up latch's scan_en gate, which the RTL places ahead of tile 0.
+proc scan_to_lockup { flop gate } {
+  set net [scan_driven [scan_iterm $flop Q] scan_q_[incr ::scan_nets]]
+  scan_attach [scan_iterm $gate A] $net
+}
+
+# A register kept out of the chains takes its functional data in shift too.
+proc scan_hold { flop } {
+  set net [[scan_iterm $flop D] getNet]
+  if { $net == "NULL" } {
+    utl::error FLW 902 "scan: $flop has no data net"
+  }
+  scan_attach [scan_iterm $flop SCD] $net
 }
 
 proc scan_tile { tile next chain } {
