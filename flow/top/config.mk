@@ -7,7 +7,7 @@ export TOP_FLOW_DIR = $(abspath $(TOP_DIR))
 export DESIGN_NAME = vtx_top
 export DESIGN_NICKNAME = vtx_top
 # The tile enters as its abstract's Liberty view, so its own sources stay out.
-TOP_UNITS = vtx_pkg vtx_clock_gate vtx_reset_sync vtx_sram_256x48 vtx_sram_256x64 vtx_intake vtx_cluster_store \
+TOP_UNITS = vtx_pkg vtx_clock_gate vtx_scan_lockup vtx_reset_sync vtx_sram_256x48 vtx_sram_256x64 vtx_intake vtx_cluster_store \
             vtx_scheduler vtx_record_fifo vtx_result_packer vtx_result_store vtx_combiner vtx_top
 export VERILOG_FILES = $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
 export SDC_FILE = $(TOP_FLOW_DIR)/flow.sdc
@@ -47,6 +47,9 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_check.tcl
 
 # PLACEMENT
+# Every stage that estimates parasitics reads the layer and wire RC fitted to sign-off's extraction (run c01), from
+# the placement repair on.
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/../common/layer_rc.tcl
 export PLACE_DENSITY = 0.75
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
@@ -62,12 +65,14 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_balance.tcl
 
 # REPAIR MARGINS
 # Sign-off's extraction gave one SRAM data input an edge 18 ps over its 0.595 ns limit, which the flow's estimate had
-# passed (run p10), so slew repair keeps 10% in hand. Setup repair keeps 0.4 ns for the difference between the flow's
-# parasitics and sign-off's: run p11, repaired with 0.1 ns, read +0.098 ns at global route and -0.300 ns at sign-off.
+# passed (run p10), so slew repair keeps 10% in hand. With the platform's RC the estimate read setup 0.22 ns kinder
+# than sign-off at the median of the worst 200 endpoints, and up to 0.34 ns, so setup repair kept 0.4 ns. With the
+# fitted RC it reads 0.03 ns harsher at the median and at most 0.15 ns kinder (run c01), which is the margin kept.
 export SLEW_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0.4
+export CAP_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0.15
 
 # ROUTING
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route.tcl

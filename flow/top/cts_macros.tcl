@@ -1,3 +1,5 @@
+source $::env(TOP_FLOW_DIR)/../common/layer_rc.tcl
+
 # MACRO CLOCK PINS OFF THE TREE
 # The tree builder puts the SRAMs and the tiles on one macro tree of their own and balances it coarsely against the
 # registers. Their clock pins are therefore taken off clk_core here, the builder sees only the registers and the clock
@@ -40,17 +42,39 @@ proc trunk_buffer { block master net x y name } {
   return $output
 }
 
-# The sinks of each end and the middle of their pins
-set sinks {west {} east {}}
+# The sinks of each end and the middle of their pins. Registers placed in the corridor above the tiles (the reset
+# synchronizer and the east retiming register) get a tap of their own. On an end's tap they had stretched that end's
+# tree over the tiles, and its root buffer was legalized 480 um away into the corridor (first try of run p13).
+set row_west 1e12
+set row_east 0.0
+set row_top 0.0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "vtx_tile" } {
+    set box [$inst getBBox]
+    set row_west [expr {min($row_west, [ord::dbu_to_microns [$box xMin]])}]
+    set row_east [expr {max($row_east, [ord::dbu_to_microns [$box xMax]])}]
+    set row_top [expr {max($row_top, [ord::dbu_to_microns [$box yMax]])}]
+  }
+}
+set sinks {west {} east {} corridor {}}
 foreach iterm [$clock_net getITerms] {
   lassign [$iterm getAvgXY] found x y
-  dict lappend sinks [expr {[ord::dbu_to_microns $x] < $port_x ? "west" : "east"}] \
-    [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  if { $x > $row_west && $x < $row_east && $y > $row_top } {
+    set group corridor
+  } else {
+    set group [expr {$x < $port_x ? "west" : "east"}]
+  }
+  dict lappend sinks $group [list $iterm $x $y]
 }
 set tap_nets {}
-foreach end {west east} {
+foreach end {west east corridor} {
   set members [dict get $sinks $end]
   if { [llength $members] == 0 } {
+    if { $end eq "corridor" } {
+      continue
+    }
     error "clock: no clock pins at the $end end"
   }
   set sum_x 0.0
