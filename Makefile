@@ -51,7 +51,9 @@ ci: test coverage mutants ci-tile top-early-synth
 # SIGNOFF_ARGS=--record writes the figures of the run into runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: tile-final tile-abstract top-final
+# The top is signed off after the ECO round (flow variant eco), which repairs the routed base with sign-off's own
+# extraction.
+signoff: tile-final tile-abstract top-final top-eco-round
 	@failed=""; \
 	$(SIGNOFF) run signoff/vtx_tile.toml $(SIGNOFF_ARGS) || failed="$$failed vtx_tile"; \
 	$(SIGNOFF) run signoff/vtx_top.toml $(SIGNOFF_ARGS) || failed="$$failed vtx_top"; \

@@ -4,11 +4,13 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CHECK_STAGE ?= 6_final
-CHECK_TOP_RESULTS = build/flow/top/results/ihp-sg13g2/vtx_top/base
+# The routed top is the ECO round's (variant eco); earlier stages are those of the base flow.
+CHECK_TOP_RESULTS = build/flow/top/results/ihp-sg13g2/vtx_top/$(if $(filter 6_final,$(CHECK_STAGE)),eco,base)
 CHECK_TILE_RESULTS = build/flow/tile/results/ihp-sg13g2/vtx_tile/base
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).odb
 CHECK_TILE_ODB ?= $(CHECK_TILE_RESULTS)/$(CHECK_STAGE).odb
 CHECK_TILE_FLOORPLAN ?= $(CHECK_TILE_RESULTS)/2_floorplan.odb
+CHECK_TOP_START ?= $(CHECK_TOP_RESULTS)/3_3_place_gp.odb
 CHECK_TOP_GDS ?= $(CHECK_TOP_RESULTS)/6_final.gds
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/1_2_yosys.v
 CHECK_BUILD ?= build/checks
@@ -38,7 +40,8 @@ check-scan:
 
 # LAYOUT
 check-layout:
-	$(OPENROAD) -python -exit -no_splash checks/top_layout.py $(CHECK_TOP_ODB) $(CHECK_TILE_ODB) $(CHECK_TILE_FLOORPLAN)
+	$(OPENROAD) -python -exit -no_splash checks/top_layout.py $(CHECK_TOP_ODB) $(CHECK_TILE_ODB) $(CHECK_TILE_FLOORPLAN) \
+	  $(CHECK_TOP_START)
 
 check-topmetal2-gds:
 	$(KLAYOUT_PYTHON) checks/topmetal2_gds.py $(CHECK_TOP_GDS)

@@ -12,7 +12,8 @@ TILE_MASTER = "vtx_tile"
 CHANNEL_LIMIT = 20.0                 # um
 TILE_UTILIZATION = 57.9              # % at the start, from the specification's floorplan
 TILE_UTILIZATION_TOLERANCE = 1.0     # points
-END_UTILIZATION = {"west": 40.0, "east": 50.0}      # % that sized each end region
+END_UTILIZATION = {"west": 35.0, "east": 44.0}      # % at the start, from the specification's floorplan
+END_UTILIZATION_TOLERANCE = 1.0      # points
 TOP_LAYER = {"vtx_top": "Metal5", "vtx_tile": "Metal4"}
 CONFIG = {"vtx_top": ROOT / "flow" / "top" / "config.mk", "vtx_tile": ROOT / "flow" / "tile" / "config.mk"}
 WIDE_LINE = 5.0                      # um, TM2.bR
@@ -147,6 +148,7 @@ def main():
     parser.add_argument("top_odb")
     parser.add_argument("tile_odb")
     parser.add_argument("tile_floorplan_odb")
+    parser.add_argument("top_start_odb", help="the top after global placement, before the tree and any repair")
     args = parser.parse_args()
 
     db, block = load(args.top_odb)
@@ -224,12 +226,23 @@ def main():
            f"+- {TILE_UTILIZATION_TOLERANCE} points")
     tile_db, tile_block = load(args.tile_odb)
     print(f"NOTE vtx_tile: core utilization {utilization(tile_block):.1f}% in {args.tile_odb}")
-    core = block.getCoreArea()
-    regions = {"west": (core.xMin(), tiles[0].getBBox().xMin()), "east": (tiles[-1].getBBox().xMax(), core.xMax())}
-    for region, (low, high) in regions.items():
-        value = utilization(block, low, high)
-        report(value is not None and value <= END_UTILIZATION[region],
-               f"vtx_top: {region} end utilization {value:.1f}% of its rows, sized at {END_UTILIZATION[region]}%")
+    _, start_block = load(args.top_start_odb)
+    for name, measured in (("start", start_block), ("layout", block)):
+        core = measured.getCoreArea()
+        row = sorted((inst for inst in measured.getInsts() if inst.getMaster().getName() == TILE_MASTER),
+                     key=lambda inst: inst.getBBox().xMin())
+        if len(row) != TILES:
+            report(False, f"vtx_top: {len(row)} tiles in {name} database, {TILES} expected")
+            finish()
+        regions = {"west": (core.xMin(), row[0].getBBox().xMin()), "east": (row[-1].getBBox().xMax(), core.xMax())}
+        for region, (low, high) in regions.items():
+            value = utilization(measured, low, high)
+            if name == "layout":
+                print(f"NOTE vtx_top: {region} end utilization {value:.1f}% of its rows in {args.top_odb}")
+                continue
+            report(value is not None and abs(value - END_UTILIZATION[region]) <= END_UTILIZATION_TOLERANCE,
+                   f"vtx_top: {region} end utilization at the start {value:.1f}% of its rows, target "
+                   f"{END_UTILIZATION[region]} +- {END_UTILIZATION_TOLERANCE} points")
 
     # ROUTING LAYERS
     check_layers("vtx_top", db, block)

@@ -34,9 +34,13 @@ set_load 0.025 [get_ports {dec_valid dec_data[*]}]
 set_load 0.020 [get_ports {scan_out[*]}]
 
 # DESIGN RULES
-# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for 64 fF, so those pins are held to
-# this limit instead. It equals the smallest limit of the standard cells and binds nothing else.
+# The design limit equals the smallest limit of the standard cells and binds nothing else.
 set_max_capacitance 0.3 [current_design]
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for 64 fF, so the read data is held to
+# 64 fF here. The limit is set on the SRAM masters, whose only outputs are A_DOUT, because the timer ignores a limit
+# on a leaf pin and takes none on an instance. write_sdc leaves it out of the flow's stage files.
+set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]
+set_max_capacitance 0.064 [lsort -unique [lmap sram $srams { $sram cell }]]
 
 set outside [at_mean_arrival clk_core]
 

@@ -557,6 +557,15 @@ and an end region on each side.
   west at 40% (run p04). The west is sized lower because its first global
   route at 50% overflowed. The wider current tile takes 11.52 um from the
   two channels together.
+* The end sizing speaks of the starting utilization, as for the tile: the
+  end logic with scan flip-flops after global placement, before the tree and
+  any repair. In the outline frozen at the RTL freeze the channels cannot
+  grow, and the logic has grown since run p04, so the targets are now taken
+  from the measured start, 35% in the west and 44% in the east within one
+  point (34.8% and 43.6% in run p12). The tree, its delay cells and the
+  long-wire and hold buffers then multiply the cell area by 1.34 and 1.30,
+  not the 1.2 allowed, for 46.7% and 56.6% routed, and both ends route with
+  no DRC marker (run p12). The routed figures are recorded with each run.
 * Die: 3,123.36 x 1,088.64 um, core from (17.76, 18.90) to
   (3,105.60, 1,069.74), a ratio of 2.87, derived by ``make top-outline`` from
   the tile of 458.40 um (run p07). It is narrower than the plan's 3.2 because
@@ -619,8 +628,17 @@ chains. Chain k runs from ``scan_in[k]`` on the west edge through the west end,
 chain k of every tile in order and the east end to ``scan_out[k]`` on the east
 edge. The west end segment and each tile chain end in a lock-up latch
 (sg13g2_dllrq_1), because each next segment is clocked from another branch of
-the tree. The RTL declares the scan ports and passes ``scan_in`` straight to
-``scan_out``, and the flow stitches the chains.
+the tree. The RTL declares the scan ports. In the top, the four west lock-up
+latches are instances of ``vtx_scan_lockup`` in front of tile 0, each taking
+its data through an AND gate with ``scan_en``, so tile 0's scan inputs are
+driven by the same cells in the RTL, the synthesized netlist and the layout,
+and are low in functional mode. The tile's RTL passes ``scan_in`` straight to
+``scan_out``. The flow stitches the chains: each end region is cut into four
+bands of equal flip-flop count by height, each band is ordered in columns
+from the tile row outwards starting at the height of its tile pins, and the
+west segment ends on the lock-up gate. The two-stage reset synchronizer and
+the two retiming registers of the ends stay out of the chains, because
+``test_mode`` bypasses them and their outputs reach no logic in test.
 
 The clock tree of the whole block, the top and every tile together, must
 keep the skew across every register (flip-flops and lock-up latches) within

@@ -69,12 +69,17 @@ top-images:
 # Repairs the routed top with sign-off's parasitics (make top-eco-parasitics) in the flow variant eco, then runs
 # the flow's finishing steps there. Sign-off reads it with -D variant=eco.
 TOP_ECO_SOURCE ?= base
-TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/vtx_top/eco
-TOP_ECO_SPEF := $(CURDIR)/build/signoff/vtx_top.eco/parasitics
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtx_top/$(TOP_ECO_VARIANT)
+TOP_ECO_SPEF ?= $(CURDIR)/build/signoff/vtx_top.eco/parasitics
 TOP_ECO_MAX_SLEW ?= 0.8
 TOP_ECO_BUFFER ?= sg13g2_buf_8
+TOP_ECO_CLOCK_SPREAD ?= 0.45
+TOP_ECO_SETUP_KEEP ?= 0.1
+TOP_ECO_HOLD_KEEP ?= 0.05
+TOP_ECO_SETUP_MARGIN ?= 0.03
 
-.PHONY: top-eco-parasitics top-eco
+.PHONY: top-eco-parasitics top-eco top-eco-round
 
 top-eco-parasitics:
 	$(SIGNOFF) run signoff/vtx_top.toml -D variant=$(TOP_ECO_SOURCE) --only parasitics --out build/signoff/vtx_top.eco
@@ -85,6 +90,12 @@ top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp -a $(TOP_WORK)/results/ihp-sg13g2/vtx_top/$(TOP_ECO_SOURCE)/. $(TOP_ECO_RESULTS)/
 	rm -f $(TOP_ECO_RESULTS)/6_*
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl ECO_SPEF_DIR=$(TOP_ECO_SPEF) \
-	  ECO_MAX_SLEW=$(TOP_ECO_MAX_SLEW) ECO_BUFFER=$(TOP_ECO_BUFFER)
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl ECO_SPEF_DIR=$(TOP_ECO_SPEF) \
+	  ECO_MAX_SLEW=$(TOP_ECO_MAX_SLEW) ECO_BUFFER=$(TOP_ECO_BUFFER) ECO_CLOCK_SPREAD=$(TOP_ECO_CLOCK_SPREAD) \
+	  ECO_SETUP_KEEP=$(TOP_ECO_SETUP_KEEP) ECO_HOLD_KEEP=$(TOP_ECO_HOLD_KEEP) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# The scripted round of make signoff: sign-off's extraction of the routed base, then the round on it
+top-eco-round: top-final
+	$(MAKE) --no-print-directory top-eco-parasitics TOP_ECO_SOURCE=base
+	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=base TOP_ECO_VARIANT=eco

@@ -2,10 +2,11 @@ include = "signoff/vtx_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow variant under build/flow/top: base, or eco after a repair round on the routed top. An ECO round keeps
-# the netlist of the variant it starts from, so the synthesised netlist has a variant of its own.
+# The flow variant under build/flow/top: eco, which make signoff builds from the routed base by the ECO round, or
+# another variant for a trial. An ECO round keeps the netlist of the variant it starts from, so the synthesised
+# netlist has a variant of its own.
 [vars]
-variant = "base"
+variant = "eco"
 synth_variant = "base"
 
 [files]
@@ -37,7 +38,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after synthesis, and the RTL passes scan_in straight to scan_out"
+reason = "scan chains are stitched by the flow after synthesis: the west segment between scan_in and the lock-up latches' scan_en gates, the east segment between tile 3's scan_out and scan_out"
 
 # PORTS WITHOUT A LOCKED BUDGET IN A MODE
 # The clock and the static controls have drivers only. In func the scan ports
@@ -95,15 +96,10 @@ modes = ["shift"]
 output_ns = [0.0, 3.3]
 load_ff = 25
 
-# SRAM READ DATA
-[[timing.macro_pin]]
-name = ["u_cluster_store/g_bank*.u_sram/u_macro/A_DOUT*", "u_result_store/g_bank*.u_sram/u_macro/A_DOUT*"]
-reason = "the kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for 64 fF that no cell meets; the SDC holds these pins to 0.3 pF"
-
 # LOCK-UP LATCHES
 [[allow]]
 what = "latch"
-names = ["west_lockup_*"]
+names = ["g_west_lockup*"]
 reason = "the west end's segment of each scan chain ends in a lock-up latch, because tile 0 is clocked from another branch"
 
 # FORMAT BITS

@@ -11,6 +11,7 @@
 # it for its whole net.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source $::env(TOP_FLOW_DIR)/../common/layer_rc.tcl
 set_propagated_clock [all_clocks]
 source $::env(TOP_FLOW_DIR)/detail_route.tcl
 
@@ -30,6 +31,102 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# CLOCK BALANCE
+# The tree was balanced with placement parasitics, which read the long top clock wires differently from sign-off's
+# extraction (run p12e: the reset synchronizer 0.5 ns ahead of the end regions). With sign-off's parasitics, each
+# group of top registers on one leaf whose earliest register lies more than ECO_CLOCK_SPREAD ns below the block's
+# latest register gets delay cells at the head of its leaf. A tile's latest register is its clock pin plus the
+# latest insertion of its view. A group is delayed only as far as its launching paths keep ECO_SETUP_KEEP ns of
+# setup slack and its capturing paths keep ECO_HOLD_KEEP ns of hold slack at the fast corner.
+source $::env(TOP_FLOW_DIR)/clock_arrivals.tcl
+set clock_spread $::env(ECO_CLOCK_SPREAD)
+set setup_keep $::env(ECO_SETUP_KEEP)
+set hold_keep $::env(ECO_HOLD_KEEP)
+set fast_share 0.6   ;# fast-corner delay of a delay cell as a share of its slow-corner delay
+set delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.12}
+set ::eco_clock_cells 0
+
+proc eco_clock_pins {} {
+  return [concat [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "name == CLK"] \
+                 [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_dllrq*"] -filter "name == GATE_N"]]
+}
+
+proc eco_pin_slack { instance term side } {
+  set pin [get_pins -quiet [get_full_name $instance]/$term]
+  if { $pin eq "" } {
+    return 1e3
+  }
+  set slack [get_property $pin slack_$side]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e3 : $slack}]
+}
+
+for {set round 1} {$round <= 6} {incr round} {
+  sta::worst_slack_cmd max
+  lassign [tile_insertion slow] earliest latest
+  set last 0.0
+  foreach {name term} [[odb::dbStringProperty_find $block clock_macro_pins] getValue] {
+    if { [[[$block findInst $name] getMaster] getName] eq "vtx_tile" } {
+      set last [expr {max($last, [clock_arrival [get_pins $name/$term] max] + $latest)}]
+    }
+  }
+  set groups {}
+  foreach pin [eco_clock_pins] {
+    set arrival [clock_arrival $pin max]
+    set last [expr {max($last, $arrival)}]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend groups [$net getName] [list $arrival [$pin instance]]
+  }
+  set floor [expr {$last - $clock_spread}]
+  set added 0
+  dict for {net_name members} $groups {
+    set first [tcl::mathfunc::min {*}[lmap member $members {lindex $member 0}]]
+    set missing [expr {$floor - $first}]
+    if { $missing <= 0.05 } {
+      continue
+    }
+    # Room on the group's own paths
+    set room $missing
+    foreach member $members {
+      set instance [lindex $member 1]
+      set room [expr {min($room, [eco_pin_slack $instance Q max] - $setup_keep)}]
+      foreach term {D SCD} {
+        set room [expr {min($room, ([eco_pin_slack $instance $term min] - $hold_keep) / $fast_share)}]
+      }
+    }
+    set cell ""
+    foreach {master delay} $delay_cells {
+      if { $delay <= $room } {
+        set cell $master
+        break
+      }
+    }
+    if { $cell eq "" } {
+      puts [format "eco: clock leaf %s %.3f ns early, no room on its paths (%.3f ns)" $net_name $missing $room]
+      continue
+    }
+    set driver [[$block findNet $net_name] getFirstOutput]
+    set head [expr {[[$driver getMTerm] getName] eq "GCLK" ? [[$driver getInst] findITerm CLK]
+                                                            : [[$driver getInst] findITerm A]}]
+    lassign [$head getAvgXY] found x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_clock_delay_[incr ::eco_clock_cells]]
+    set output [odb::dbNet_create $block eco_clock_delay_net_$::eco_clock_cells]
+    $output setSigType CLOCK
+    set parent [$head getNet]
+    $head disconnect
+    $head connect $output
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: clock leaf %s %.3f ns early, %s added at its head" $net_name $missing $cell]
+    incr added
+  }
+  puts [format "eco: clock round %d, latest register %.3f ns, floor %.3f ns, %d delay cells" $round $last $floor $added]
+  if { $added == 0 } {
+    break
+  }
+}
 
 # The drivers over the edge limit, from the checker's own report with a temporary limit
 set_max_transition $::env(ECO_MAX_SLEW) [current_design]
@@ -98,11 +195,42 @@ foreach name $drivers {
   incr resized
 }
 puts "eco: $resized of [llength $drivers] drivers over $::env(ECO_MAX_SLEW) ns resized"
-if { $resized == 0 } {
-  error "eco: nothing to resize"
-}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# SRAM READ DATA
+# The SRAM views hold A_DOUT to 64 fF. Every such pin whose load with sign-off's parasitics comes within 10% of the
+# limit gets a buffer beside it for its whole net (run p12e: up to 89.6 fF on 38 pins).
+set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]
+set_max_capacitance [expr {0.064 * 0.9}] [lsort -unique [lmap sram $srams { $sram cell }]]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set text [sta::redirect_string_end]
+set ::eco_read_buffers 0
+foreach line [split $text \n] {
+  if { ![regexp {^(\S+/A_DOUT\S*)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+    continue
+  }
+  set split [string last / $pin]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]]
+  set iterm [expr {$inst == "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    error "eco: no net on SRAM pin $pin"
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $::env(ECO_BUFFER) -net [get_nets [[$iterm getNet] getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_read_buffer_[incr ::eco_read_buffers]
+}
+puts "eco: $::eco_read_buffers SRAM read data nets buffered"
+
+# SETUP REPAIR
+# Paths that miss with sign-off's parasitics, by resizing and pin swaps only, so that no net gains a new load far away
+if { $::env(ECO_SETUP_MARGIN) ne "" } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal -max_passes 100
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
 
 # LEGALIZATION
 # Only new and resized cells move. The others are locked while the placer runs.
@@ -132,7 +260,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] == "NULL" } {
+    if { $net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] == "NULL" } {
       continue
     }
     odb::dbWire_destroy [$net getWire]
@@ -161,5 +289,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The round changes no constraint, so the variant keeps the 5_route.sdc copied from its source. Written here,
+# write_sdc stopped with 'invalid command name "odb"' after the round's edits (first try of the setup repair).
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
