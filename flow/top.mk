@@ -74,10 +74,10 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtx_top/$(TOP_ECO_VARIANT)
 TOP_ECO_SPEF ?= $(CURDIR)/build/signoff/vtx_top.eco/parasitics
 TOP_ECO_MAX_SLEW ?= 0.8
 TOP_ECO_BUFFER ?= sg13g2_buf_8
-TOP_ECO_CLOCK_SPREAD ?= 0.45
+TOP_ECO_CLOCK_SPREAD ?= 0.35
 TOP_ECO_SETUP_KEEP ?= 0.1
 TOP_ECO_HOLD_KEEP ?= 0.05
-TOP_ECO_SETUP_MARGIN ?= 0.03
+TOP_ECO_SETUP_MARGIN ?= 0.08
 
 .PHONY: top-eco-parasitics top-eco top-eco-round
 

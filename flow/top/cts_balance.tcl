@@ -103,10 +103,15 @@ foreach {name term} [[odb::dbStringProperty_find $block clock_macro_pins] getVal
   foreach net $leaves {
     lassign [clock_location [$net getFirstOutput]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if { $distance < $nearest_distance } {
+    # The parent must take one more load within the fanout limit of 8 (run p14: 9 on a tree buffer).
+    set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    if { $distance < $nearest_distance && [$parent getITermCount] - 1 < 8 } {
       set nearest $net
       set nearest_distance $distance
     }
+  }
+  if { $nearest eq "" } {
+    error "clock: no leaf near [$inst getName] whose parent can take another load"
   }
   set leaf_buffer [[$nearest getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
