@@ -29,6 +29,7 @@ mutants:
 include flow/tile.mk
 include flow/top.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # EARLY SIGN-OFF
 # CI places only the tile. The top is judged on its synthesized netlist there,

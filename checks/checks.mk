@@ -25,7 +25,7 @@ OWN_CHECKS = check-reset check-reset-netlist check-scan check-layout check-flat-
              $(if $(filter 6_final,$(CHECK_STAGE)),check-topmetal2-gds check-current-density)
 
 .PHONY: own-checks check-reset check-reset-netlist check-scan check-layout check-topmetal2-gds check-flat-timing \
-        check-flat-clock check-current-density
+        check-flat-clock check-current-density check-antenna-strict
 
 # RESET
 check-reset:
@@ -53,6 +53,20 @@ check-flat-timing:
 # Skew and insertion over every register of the top and the tiles, one OpenSTA session a corner
 check-flat-clock:
 	$(PYTHON) checks/flat_clock.py $(CHECK_TOP_ODB) $(CHECK_TILE_ODB) --build $(CHECK_BUILD)/clock
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck, changed to count a diode only where the gate's own metal reaches it, on the top's GDS with
+# the tiles in it. It takes over half an hour, so own-checks leaves it out.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+check-antenna-strict:
+	mkdir -p $(CHECK_BUILD)/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(CHECK_BUILD)/antenna/strict.drc
+	klayout -b -r $(CHECK_BUILD)/antenna/strict.drc -rd input=$(CHECK_TOP_GDS) -rd topcell=vtx_top \
+	  -rd report=$(abspath $(CHECK_BUILD))/antenna/strict.lyrdb > $(CHECK_BUILD)/antenna/klayout.log 2>&1 \
+	  || { tail -20 $(CHECK_BUILD)/antenna/klayout.log; exit 1; }
+	$(PYTHON) checks/antenna_strict.py $(CHECK_BUILD)/antenna/strict.lyrdb
 
 # POWER GRID
 # DC current of every grid segment and via in sign-off's static IR output against the LEF's DCCURRENTDENSITY,

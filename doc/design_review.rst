@@ -145,6 +145,81 @@ Findings
        window, in the combiner and in the model.
      - ``bench:pairs`` (0xFFFE and 0xFFFF in each slot of a pairing and for
        the two-cluster window).
+   * - R15
+     - The east end's scan segment started at the reset synchronizer's
+       first stage in the corridor, 1,475 um from tile 3's scan pins, on the
+       design's earliest clock: the half-cycle path from tile 3's lock-up
+       latch missed setup by 0.072 ns (run p12e).
+     - moderate
+     - The synchronizer and the retiming registers are out of the chains,
+       since test_mode bypasses them. Each end is cut into bands by height,
+       and each band starts beside its tile pins.
+     - Sign-off slack of the top and the scan shift check (runs e14 and
+       r02).
+   * - R16
+     - The top's tree was balanced with placement parasitics, the corridor
+       registers sat on an end's tree, and the flat skew at the slow corner
+       was 0.823 ns against 0.7 ns (run p12e).
+     - moderate
+     - The corridor registers have a tap of their own, the flow's RC is
+       fitted to sign-off's extraction, and the ECO round lifts every top
+       leaf more than 0.35 ns below the latest register with sign-off's
+       parasitics.
+     - check-flat-clock at both corners (runs e14 and r02).
+   * - R17
+     - The flow's parasitics read about 0.2 to 0.4 ns kinder than sign-off's
+       on the top, and a 0.4 ns repair margin hid it.
+     - moderate
+     - Layer and wire RC fitted to sign-off's extraction, with the margin
+       cut to what the remaining spread needs (0.15 ns).
+     - Run c01 (before and after table), runs p14 and r02.
+   * - R18
+     - Both SDCs held the SRAM read data to 0.3 pF, so loads of up to
+       89.6 fF on A_DOUT passed sign-off (run p12e).
+     - moderate
+     - The SDCs hold the SRAM masters to 64 fF and sign-off applies the
+       views' limit. The ECO round buffers every A_DOUT net within 10% of it.
+     - Sign-off electrical check (runs e14 and r02).
+   * - R19
+     - The tile's abstract carries no gate area, so the nets across the tile
+       edges reached cumulative antenna ratios of 201 to 659 under a
+       stricter reading of the kit's deck (run p10).
+     - moderate
+     - A diode beside each tile input in the tile, and beside each top gate
+       that a tile drives, before global routing.
+     - The strict deck on the final GDS (run r02).
+   * - R20
+     - The west lock-up latches were added by the flow, so equivalence saw
+       tile 0's scan inputs driven by scan_in in one netlist and by a latch
+       in the other.
+     - minor
+     - The latches are instances of ``vtx_scan_lockup`` in the top's RTL,
+       gated with scan_en.
+     - Sign-off equiv and rtl (runs e14 and r02) and ``bench:reset``, which
+       shifts every chain.
+   * - R21
+     - The end regions were sized at a utilization that the routed ends
+       exceed (46.9% and 56.8% against 40% and 50%), and the specification
+       did not say which figure the sizing meant.
+     - minor
+     - The sizing speaks of the starting utilization after global placement,
+       targets 35% and 44% in the frozen outline, and the routed figure is
+       recorded.
+     - check-layout (runs p12 and r02).
+   * - R22
+     - The signed-off top was built as flow variants by hand, and the ECO
+       round ran on a chosen variant outside ``make signoff``.
+     - moderate
+     - The ECO round is a stage of ``make signoff`` (variant eco), and
+       sign-off reads that variant by default.
+     - Run r02 from a clean checkout.
+   * - R23
+     - At a release only the design bench counts for mutants, and the top
+       bench caught 25 of 30 tile mutants (bar 85%).
+     - minor
+     - The tile's own bench is its design bench, with a workload run for
+       power.
+     - The tile's mutant check, 28 of 30.
 
 Status
 ------

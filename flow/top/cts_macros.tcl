@@ -44,7 +44,7 @@ proc trunk_buffer { block master net x y name } {
 
 # The sinks of each end and the middle of their pins. Registers placed in the corridor above the tiles (the reset
 # synchronizer and the east retiming register) get a tap of their own. On an end's tap they had stretched that end's
-# tree over the tiles, and its root buffer was legalized 480 um away into the corridor (first try of run p13).
+# tree over the tiles, and its root buffer came to lie in the corridor, 957 um from the tap (run p13).
 set row_west 1e12
 set row_east 0.0
 set row_top 0.0

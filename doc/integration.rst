@@ -1,0 +1,322 @@
+Wallaby-VTX integration notes
+=============================
+
+Wallaby-VTX is one hard block of the calorimeter trigger ASIC. It takes the
+cluster stream from the cluster finder on its west edge and sends one
+decision word per event to the trigger decision unit on its east edge. The
+block (``vtx_top``) is 3,123.36 x 1,088.64 um and holds two SRAM banks at
+each end and four hardened tiles (``vtx_tile``, 458.40 x 1,009.26 um) in a
+row between them. It runs on one clock, clk_core, at 137.5 MHz, and on one
+supply pair, VDD and VSS. The ports and their protocols are given in the
+interface document, and the formats in the specification.
+
+These notes are for the engineer who places the block in the chip. The
+figures name the run that made them. The block's database is that of run
+p12e (the ECO round on run p12) and the tile's is that of run t08. Section
+Open items lists what is not signed off.
+
+Pins
+----
+
+Every signal pin lies on the die edge. The functional and scan ports of the
+block are on Metal5 at a pitch of 4.2 um (ten Metal5 tracks), with the input
+stream and ``cl_almost_full`` on the west edge and the decision word on the
+east edge. Both groups are centred on the tiles' pin band, so the cluster
+finder and the decision unit see straight horizontal wires. ``clk_core`` is
+at the centre of the north edge on Metal4, with ``rst_n``, ``scan_en`` and
+``test_mode`` beside it.
+
+The tables below are written from the routed databases by
+``flow/handoff/pin_table.py`` (``make -f flow/handoff.mk handoff-pins``). A
+bus that runs at an even pitch is one row, listed in the order of the
+positions, from north to south on the west and east edges.
+
+.. include:: integration_pins.rst
+
+The tile's table is needed only to rebuild the block. Every east pin of a
+tile lies on the Metal3 track of its west partner, so neighbouring tiles
+join with straight wires across the 19.68 um channel.
+
+Clock
+-----
+
+clk_core enters at one pin and drives the whole block, tiles included,
+through the block's own tree. The port budgets of the block count from the
+mean clock arrival at its registers, not from the clk_core pin, so the
+cluster finder and the trigger decision unit must be clocked late by the
+block's insertion delay at each corner. The table gives that delay as
+sign-off measures it, the mean latency from the clk_core pin to the block's
+own registers (tiles and SRAMs left out), in the functional mode.
+
+=============  ==============  ==============  ==============
+Level          Slow            Typical         Fast
+=============  ==============  ==============  ==============
+``vtx_top``    2.582 ns        1.642 ns        1.123 ns
+``vtx_tile``   1.510 ns        0.969 ns        0.666 ns
+=============  ==============  ==============  ==============
+
+The ``vtx_top`` row is from the sign-off of run p12e and the ``vtx_tile``
+row from the tile's sign-off on the layout of run t08. The shift mode gives
+the same figures to the picosecond.
+
+* The block's port registers clock within 0.140 ns of that mean at every
+  corner (sign-off, run p12e), inside the 2% of the period that the port
+  budgets assume.
+* Across every register of the block and the tiles, flat, the skew is
+  0.823 ns at the slow corner and 0.285 ns at the fast corner, and the
+  latest register clocks 3.124 ns after the pin (run p12, own flat clock
+  check). The slow-corner skew is over the 0.7 ns limit (Open items).
+* The Liberty views carry the tree inside their setup, hold and
+  clock-to-output arcs, which count from the clk_core pin. The chip's tree
+  must reach the block's clk_core pin earlier than the registers of the
+  cluster finder and the decision unit by the insertion delay above.
+* The clock tree arcs of the block's views (``min_clock_tree_path`` and
+  ``max_clock_tree_path``) give the earliest and latest latency to the
+  block's own registers, for a tree builder that balances a macro by them.
+  The tiles' registers are not among them, and they clock up to 3.124 ns
+  after the pin (above).
+* In the shift mode the clock runs at 40 ns (25 MHz).
+
+Port timing
+-----------
+
+The port budgets are those of the interface document (Port timing). The SDC
+views restate them counted from the clock edge at the clk_core pin at each
+corner, by adding the clock arrival at the register from which the budgets
+count. For example, at the slow corner a ``cl_data`` bit of the functional
+mode may arrive up to 5.611 ns after the clock edge at clk_core.
+
+Reset
+-----
+
+``rst_n`` is asserted low asynchronously and released through a two-stage
+synchronizer in the block. It is not timed to clk_core (the functional SDC
+bounds its paths with one period and has no hold check on them).
+
+* ``rst_n`` must be held low for at least three rising edges of clk_core.
+* The block leaves reset at the third rising edge at which ``rst_n`` is
+  high, with every part of it at the same edge.
+* During reset ``cl_almost_full`` is high, ``dec_valid`` is low and
+  ``dec_data`` is zero, and words from the cluster finder are not taken.
+* ``cl_almost_full`` falls in the first cycle after reset. The first
+  decision word belongs to the first event recorded after reset.
+* With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` drives
+  the resets directly.
+
+Scan
+----
+
+The block has four scan chains, from ``scan_in[k]`` on the west edge to
+``scan_out[k]`` on the east edge. Chain k runs through the west end, chain
+k of tiles 0 to 3 in order and the east end. The west segment and every
+tile chain end in a lock-up latch (``sg13g2_dllrq_1``), because the next
+segment is clocked from another branch of the tree.
+
+=====================  ==========================================
+Segment of one chain   Length
+=====================  ==========================================
+west end               255 flip-flops, then a lock-up latch
+each tile              465 flip-flops, then a lock-up latch
+east end               366 flip-flops
+whole chain            2,481 flip-flops and 5 lock-up latches
+=====================  ==========================================
+
+The project's scan shift check shifted 128 bits through each chain,
+all of them right after 2,481 shift cycles (run p12e).
+
+* Shift with ``scan_en`` high, ``test_mode`` high and ``rst_n`` high, at
+  clk_core of at most 25 MHz (the shift mode of the SDC).
+* In the functional mode ``scan_en`` and ``test_mode`` must be low. Both are
+  static and are not timed in the SDC views.
+* The SRAMs are tested through the functional path only. Their BIST ports
+  are tied inactive.
+
+Power
+-----
+
+The block's grid is a TopMetal1 and TopMetal2 ring inside the die edge
+(16.1 um of the 17.76 um side margin), TopMetal2 straps 4.0 um wide at a
+60.48 um pitch, and TopMetal1 straps 2.2 um wide at a 75.6 um pitch. The
+TopMetal2 straps are the supply pins ``VDD`` and ``VSS`` of the block's LEF,
+and the chip's grid must land on them.
+
+The static IR-drop limit of the chip, 3% of the supply on each rail, is
+shared between the chip and the block, since the drops add. The block takes
+1.5%, which its sign-off checks, and leaves 1.5% to the chip's grid up to
+the TopMetal2 straps.
+
+=====================================  ======================  ==========
+Figure                                 Value                   Run
+=====================================  ======================  ==========
+static IR drop of the block, VDD/VSS   0.32% / 0.36%           p12
+static IR drop of a tile, VDD          0.44%                   t08
+power of the block, workload run       138.7 mW                p12e
+current of the block at 1.20 V         115.6 mA                p12e
+power of one tile, workload run        26.0 mW                 t08
+=====================================  ======================  ==========
+
+The power is sign-off's figure at the typical corner (1.20 V, 25 C) on the
+testbench's workload run, with each tile counted at its own run's power.
+The current is that power divided by the supply.
+
+Keep-outs and routing layers
+----------------------------
+
+* The block's LEF obstructs every layer from Metal1 to TopMetal2 over the
+  whole die, so no routing layer is left to the chip over the block. Chip
+  signals must reach the pins from outside the die edge.
+* The block needs no halo of its own. Its SRAM halos (40 um) and the
+  channels between the tiles lie inside the die.
+* TopMetal2 lines of the chip that are wider than 5 um must keep 5 um from
+  the block's TopMetal2 ring and straps where they run side by side for more
+  than 50 um (rule TM2.bR). Every TopMetal2 line of the block is at most
+  5 um wide.
+* The LEF gives the antenna gate area of every input pin and the diffusion
+  area of every output pin, and of inputs with a diode, from the routed
+  database. It gives no metal area for the block's own wires at the pins.
+  The inputs that no logic reads (the format bits of ``cl_data`` listed in
+  the specification, Input stream) have no gate area.
+
+Views
+-----
+
+``make -f flow/handoff.mk handoff`` builds every view of both levels from
+the routed databases and sign-off's extraction, into ``build/handoff/``, and
+then reads each timing view back. ``make -f flow/handoff.mk handoff-vtx_top``
+and ``handoff-vtx_tile`` build one level.
+
+=================================  ==============================================
+File in ``build/handoff/LEVEL``    Contents
+=================================  ==============================================
+``LEVEL.gds``                      the layout. The block's holds the tiles and
+                                   the SRAMs. The flow's GDS of the block
+                                   already contains the routed tile, which
+                                   ``flow/handoff/gds.py`` checks layer by layer
+                                   before it copies the file.
+``LEVEL.lef``                      the abstract: pins with layers and places,
+                                   the supply pins, obstructions by layer and
+                                   the pins' antenna areas
+``LEVEL_MODE_CORNER.lib``          the timing view of one mode (func, shift) at
+                                   one corner (slow, typical, fast)
+``LEVEL.v``, ``LEVEL.pg.v``        the gate-level netlist, without and with
+                                   supply pins, fill cells left out
+``LEVEL_EXTRACTION.spef``          sign-off's extraction at each corner
+                                   (``slow_1p08V_125C``, ``typ_1p20V_25C``,
+                                   ``fast_1p32V_m40C``), on the netlist's names
+``LEVEL_MODE_CORNER.sdc``          the mode's constraints at the block's ports,
+                                   with the budgets counted from the clk_core
+                                   pin
+=================================  ==============================================
+
+The block's netlist instantiates ``vtx_tile`` and the two SRAMs, so a flat
+analysis of the block needs the tile's views and the kit's SRAM views.
+
+Timing views
+~~~~~~~~~~~~
+
+Each view is written by ``write_timing_model`` in an OpenROAD session of its
+own, on the routed database with sign-off's SPEF of that corner and the
+mode's SDC, with derates, clock uncertainty and the clock port's driver
+taken out, since the chip applies its own. A session holds one corner,
+because a view written with several corners loaded takes the slow corner's
+clock-to-output. The block's views time the tiles by the tile views that
+its sign-off reads.
+
+The two modes give separate views. They differ in the period, in the arcs
+that case analysis removes (``rst_n`` has no arc in the shift mode) and in
+the arcs of ``scan_en`` and ``test_mode``, which have none in either mode.
+
+Three parts of each view are set by ``flow/handoff/output_tables.py``
+after ``write_timing_model``, from measurements in the same session.
+
+* Clock-to-output tables. ``write_timing_model`` subtracts the driver's
+  delay into the block's own output net from every table entry, so a chip
+  that looks the table up with its own net's capacitance would get a delay
+  short by the block's wire, up to 0.23 ns on the tile's east outputs at the
+  slow corner. The tables hold the delay and slew measured at each of their
+  load points instead.
+* Clock tree arcs. On the block, whose tiles and SRAMs are macros,
+  ``write_timing_model`` gave a latest latency below the earliest (1.34 and
+  2.12 ns at the slow corner). Both arcs are set to the range of clock
+  arrival at the level's own registers.
+* Asynchronous inputs. In the functional mode the block's ``rst_n`` is
+  bounded by ``set_max_delay`` alone, and ``write_timing_model`` makes a
+  setup arc of that bound. The arc is taken out, so the chip does not time
+  ``rst_n`` to clk_core. The bound itself is checked by the block's
+  sign-off.
+
+Read-back
+~~~~~~~~~
+
+``flow/handoff/readback.py`` reads each view back against flat timing of
+its own routed database at its corner, with the same SPEF and the mode's
+SDC. Every input is timed from the clock edge at the clk_core pin, so that
+the setup and hold margin of each input edge can be compared with the
+view's constraint. Every output is timed to the port, at the SDC's load, so
+that its earliest and latest arrival can be compared with the view's delay
+table. The clock tree arcs are compared with the earliest and latest clock
+arrival at the level's own registers.
+
+A view fails when an arc differs by more than 0.002 ns (setup, hold, clock
+tree) or 0.010 ns (clock-to-output, read between the table's load points),
+when the view and the flat design disagree on which arcs exist, or when a
+line of the view cannot be read, a session does not finish or its operating
+point is not that of the corner's cells. An input that the SDC bounds by
+``set_max_delay`` alone must have no arc. The clock-to-output tables and the
+clock tree arcs are measured by the same timer that reads them back, so for
+those the read-back guards against a wrong view, corner, load or mode rather
+than against the timer.
+
+Every view passes (``make -f flow/handoff.mk handoff`` on the databases of
+runs p12e and t08, summary in ``build/handoff/readback.txt``). The setup,
+hold and clock tree arcs agree to 0.00001 ns. The largest difference of each
+view is that of a clock-to-output arc, read between the table's load
+points.
+
+==========  =============  ==================================
+Level       Corner         Largest difference, func and shift
+==========  =============  ==================================
+vtx_tile    slow           0.0058 ns
+vtx_tile    typical        0.0026 ns
+vtx_tile    fast           0.0013 ns
+vtx_top     slow           0.0044 ns
+vtx_top     typical        0.0030 ns
+vtx_top     fast           0.0023 ns
+==========  =============  ==================================
+
+A tile view holds 1,254 arcs in the functional mode and 1,252 in the shift
+mode, and a view of the block 480 in either.
+
+The check was seen to fail on views made wrong on purpose. A tile view with
+one setup arc raised by 0.020 ns failed on that arc alone, the tile's slow
+view renamed as the fast one failed on its operating point and on 1,254
+arcs, and a view cut off after 600 lines failed as unreadable. The view as
+``write_timing_model`` writes it, before ``output_tables.py``, failed on
+530 clock-to-output arcs of the tile, by up to 0.23 ns.
+
+Open items
+----------
+
+The tile is signed off (SIGNOFF PASS vtx_tile on the layout of run t08). The
+block is not, and its sign-off reads SIGNOFF OPEN (run p12e).
+
+* Setup of the block misses by 0.072 ns on 4 endpoints at the slow corner
+  (run p12e). The worst is the half-cycle scan path from tile 3's lock-up
+  latch into the east end's first scan stage. The project's flat timing
+  check finds the same path at -0.067 ns (run p12).
+* The flat clock skew at the slow corner is 0.823 ns against 0.7 ns
+  (run p12).
+* Sign-off's equivalence and RTL checks cannot list tile 0's four scan
+  inputs as inserted (a limit of the sign-off tool, listed in
+  ``signoff/pending``).
+* A stricter copy of the kit's antenna deck found 64 places at the tiles'
+  input gates on the GDS of run p10. It has not been run on the current GDS.
+* The tile views that the block's flow and sign-off read
+  (``make tile-abstract``) come straight from ``write_timing_model``. Read
+  back against the tile's functional mode at the slow corner, their
+  clock-to-output arcs are up to 0.32 ns short and their setup and hold arcs
+  up to 0.030 ns off, so the block's sign-off takes the tiles' outputs early.
+  The paths across the tile edges are timed flat, with the tiles' netlists,
+  by the project's flat timing check. No port arc of the block's own views
+  passes through a tile.
+* Metal density has not been checked.
