@@ -21,3 +21,8 @@ r01,both,make signoff from a clean checkout,-1.274,-48.54,-0.007,0,0,345788,r01_
 p11,vtx_top,GDS and full sign-off (one-hot FIFO pointers; clock trunk),-0.300,-9.93,0.042,0,0,328141,p11_top_one_hot_and_trunk.rst
 p12,vtx_top,GDS and full sign-off (setup margin 0.4 ns),-0.349,-2.09,0.015,0,0,328029,p12_top_margin_and_eco.rst
 p12e,vtx_top,ECO round on p12 and full sign-off,-0.072,-0.12,0.016,0,0,329170,p12_top_margin_and_eco.rst
+c01,vtx_top,parasitic correlation of p12e (no layout),,,,,,,c01_parasitic_correlation.rst
+p13,vtx_top,global route (closure changes with the platform RC),,,,,,,p14_top_closure_trial.rst
+p14,vtx_top,GDS (fitted RC; margin 0.15 ns; corridor clock tap),-0.065,,0.058,0,0,,p14_top_closure_trial.rst
+e14,vtx_top,ECO round on p14 and partial sign-off,-0.017,-0.017,0.064,0,0,,p14_top_closure_trial.rst
+d1,vtx_tile,GDS and full sign-off (input diodes),0.297,0,0.079,0,0,,p14_top_closure_trial.rst
