@@ -229,14 +229,31 @@ Status
 * R5, R6 and R8: the top was placed on its floorplan with the macro
   orientation and pin sides of R5 and the grid of R6, and check_power_grid
   passes. The top routes to GDS with no router marker, and its DRC, LVS and
-  routing checks pass (runs p09 to p12e).
-* R7: the tile was sized from its synthesis at 58% of its core and routed at
-  68% (run t08).
+  routing checks pass (runs p09 to r03).
+* R7: the tile was sized from its synthesis at 58% of its core (run r03).
 * R9: every tile chain and the west end segment end in a lock-up latch. The
-  scan shift passes through every chain of the placed top (run t08), and
-  shift-mode hold is part of the top's sign-off slack check at every corner.
+  scan shift passes through every chain, and shift-mode hold is part of the
+  top's sign-off slack check at every corner (run r03).
 * R12: the budgets are stated, and the routed top's port registers lie
-  within 0.14 ns of the mean arrival at the slow corner (limit 0.5 ns, run
-  p12e). The flat skew across the top and the tiles misses its limit at the
-  slow corner (0.823 ns against 0.7 ns, runs p12 and p12e), so R12 stays
-  open.
+  within 0.086 ns of the mean arrival at the slow corner (limit 0.5 ns, run
+  r03). The flat skew across the top and the tiles is 0.614 ns at the slow
+  corner and 0.248 ns at the fast one (limit 0.7 ns, run r03).
+* R15: sign-off setup +0.084 ns after the ECO round, and no scan path from a
+  tile reaches the corridor (run r03).
+* R16: flat skew 0.823 ns before (run p12e), 0.689 ns with a clock floor of
+  0.45 ns (run e14) and 0.614 ns with 0.35 ns (run r03), at the slow corner.
+  The tiles' mean arrivals spread over 0.137 ns at the slow corner in run
+  p12e and 0.079 ns in run r03.
+* R17: run c01 holds the comparison. Setup at global route read 0.000 ns in
+  the flow and +0.084 ns at sign-off after the round (run r03).
+* R18: the largest A_DOUT load is 58.6 fF at the slow corner (run r03).
+* R19: the strict deck flags 16 gate shapes, down from 64 places (run
+  p10). Six stay over a ratio of 220, at the hold delay cell on
+  ``bc_in_word[37]`` of tiles 1 to 3, whose diode was legalized 69 um from
+  the pin, so R19 stays open for them (run r03).
+* R20: equiv and rtl pass (runs e14 and r03), and the top's mutants are 30
+  of 30 with the scan shift in ``bench:reset``.
+* R21: 34.8% and 43.6% at the start, 45.8% and 56.3% routed (run r03).
+* R22: run r03 is one ``make signoff`` from a clean checkout.
+* R23: the tile's mutants are 28 of 30 with its own bench as design bench;
+  the two survivors reach no output, and their reasons are in the README.

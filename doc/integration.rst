@@ -11,9 +11,9 @@ supply pair, VDD and VSS. The ports and their protocols are given in the
 interface document, and the formats in the specification.
 
 These notes are for the engineer who places the block in the chip. The
-figures name the run that made them. The block's database is that of run
-p12e (the ECO round on run p12) and the tile's is that of run t08. Section
-Open items lists what is not signed off.
+figures name the run that made them. The databases of both levels are those
+of run r03, the ``make signoff`` run of release 1.0, in which both levels
+are signed off. Section Open items lists the known weaknesses.
 
 Pins
 ----
@@ -27,7 +27,7 @@ at the centre of the north edge on Metal4, with ``rst_n``, ``scan_en`` and
 ``test_mode`` beside it.
 
 The tables below are written from the routed databases by
-``flow/handoff/pin_table.py`` (``make -f flow/handoff.mk handoff-pins``). A
+``flow/handoff/pin_table.py`` (``make handoff-pins``). A
 bus that runs at an even pitch is one row, listed in the order of the
 positions, from north to south on the west and east edges.
 
@@ -51,21 +51,20 @@ own registers (tiles and SRAMs left out), in the functional mode.
 =============  ==============  ==============  ==============
 Level          Slow            Typical         Fast
 =============  ==============  ==============  ==============
-``vtx_top``    2.582 ns        1.642 ns        1.123 ns
-``vtx_tile``   1.510 ns        0.969 ns        0.666 ns
+``vtx_top``    2.175 ns        1.386 ns        0.948 ns
+``vtx_tile``   1.493 ns        0.957 ns        0.656 ns
 =============  ==============  ==============  ==============
 
-The ``vtx_top`` row is from the sign-off of run p12e and the ``vtx_tile``
-row from the tile's sign-off on the layout of run t08. The shift mode gives
-the same figures to the picosecond.
+Both rows are from the sign-off of run r03. The shift mode gives the same
+figures to the picosecond.
 
-* The block's port registers clock within 0.140 ns of that mean at every
-  corner (sign-off, run p12e), inside the 2% of the period that the port
+* The block's port registers clock within 0.086 ns of that mean at every
+  corner (sign-off, run r03), inside the 2% of the period that the port
   budgets assume.
 * Across every register of the block and the tiles, flat, the skew is
-  0.823 ns at the slow corner and 0.285 ns at the fast corner, and the
-  latest register clocks 3.124 ns after the pin (run p12, own flat clock
-  check). The slow-corner skew is over the 0.7 ns limit (Open items).
+  0.614 ns at the slow corner and 0.248 ns at the fast corner (limit
+  0.7 ns), and the latest register clocks 2.713 ns after the pin at the slow
+  corner (run r03, the project's flat clock check).
 * The Liberty views carry the tree inside their setup, hold and
   clock-to-output arcs, which count from the clk_core pin. The chip's tree
   must reach the block's clk_core pin earlier than the registers of the
@@ -73,7 +72,7 @@ the same figures to the picosecond.
 * The clock tree arcs of the block's views (``min_clock_tree_path`` and
   ``max_clock_tree_path``) give the earliest and latest latency to the
   block's own registers, for a tree builder that balances a macro by them.
-  The tiles' registers are not among them, and they clock up to 3.124 ns
+  The tiles' registers are not among them, and they clock up to 2.713 ns
   after the pin (above).
 * In the shift mode the clock runs at 40 ns (25 MHz).
 
@@ -110,19 +109,25 @@ The block has four scan chains, from ``scan_in[k]`` on the west edge to
 ``scan_out[k]`` on the east edge. Chain k runs through the west end, chain
 k of tiles 0 to 3 in order and the east end. The west segment and every
 tile chain end in a lock-up latch (``sg13g2_dllrq_1``), because the next
-segment is clocked from another branch of the tree.
+segment is clocked from another branch of the tree. The west latches take
+their data through an AND gate with ``scan_en``, so tile 0's scan inputs are
+low in the functional mode. The block's reset synchronizer and its two
+retiming registers are not on any chain, because ``test_mode`` bypasses
+them.
 
 =====================  ==========================================
-Segment of one chain   Length
+Segment of one chain   Length (chains 0 to 3)
 =====================  ==========================================
-west end               255 flip-flops, then a lock-up latch
+west end               254, 255, 255, 255 flip-flops, then a
+                       lock-up latch
 each tile              465 flip-flops, then a lock-up latch
-east end               366 flip-flops
-whole chain            2,481 flip-flops and 5 lock-up latches
+east end               365, 365, 365, 366 flip-flops
+whole chain            2,479, 2,480, 2,480, 2,481 flip-flops and
+                       5 lock-up latches
 =====================  ==========================================
 
-The project's scan shift check shifted 128 bits through each chain,
-all of them right after 2,481 shift cycles (run p12e).
+The project's scan shift check shifted 128 to 130 bits through each chain,
+all of them right after the chain's length in shift cycles (run r03).
 
 * Shift with ``scan_en`` high, ``test_mode`` high and ``rst_n`` high, at
   clk_core of at most 25 MHz (the shift mode of the SDC).
@@ -148,11 +153,11 @@ the TopMetal2 straps.
 =====================================  ======================  ==========
 Figure                                 Value                   Run
 =====================================  ======================  ==========
-static IR drop of the block, VDD/VSS   0.32% / 0.36%           p12
-static IR drop of a tile, VDD          0.44%                   t08
-power of the block, workload run       138.7 mW                p12e
-current of the block at 1.20 V         115.6 mA                p12e
-power of one tile, workload run        26.0 mW                 t08
+static IR drop of the block, VDD/VSS   0.29% / 0.27%           r03
+static IR drop of a tile               0.46%                   r03
+power of the block, workload run       140.5 mW                r03
+current of the block at 1.20 V         117.1 mA                r03
+power of one tile, workload run        26.9 mW                 r03
 =====================================  ======================  ==========
 
 The power is sign-off's figure at the typical corner (1.20 V, 25 C) on the
@@ -180,10 +185,10 @@ Keep-outs and routing layers
 Views
 -----
 
-``make -f flow/handoff.mk handoff`` builds every view of both levels from
-the routed databases and sign-off's extraction, into ``build/handoff/``, and
-then reads each timing view back. ``make -f flow/handoff.mk handoff-vtx_top``
-and ``handoff-vtx_tile`` build one level.
+``make handoff`` builds every view of both levels from the routed databases
+and sign-off's extraction, into ``build/handoff/``, and then reads each
+timing view back. ``make handoff-vtx_top`` and ``make handoff-vtx_tile``
+build one level.
 
 =================================  ==============================================
 File in ``build/handoff/LEVEL``    Contents
@@ -267,8 +272,8 @@ clock tree arcs are measured by the same timer that reads them back, so for
 those the read-back guards against a wrong view, corner, load or mode rather
 than against the timer.
 
-Every view passes (``make -f flow/handoff.mk handoff`` on the databases of
-runs p12e and t08, summary in ``build/handoff/readback.txt``). The setup,
+Every view passes (``make handoff`` on the databases of run r03, summary in
+``build/handoff/readback.txt``). The setup,
 hold and clock tree arcs agree to 0.00001 ns. The largest difference of each
 view is that of a clock-to-output arc, read between the table's load
 points.
@@ -276,18 +281,19 @@ points.
 ==========  =============  ==================================
 Level       Corner         Largest difference, func and shift
 ==========  =============  ==================================
-vtx_tile    slow           0.0058 ns
-vtx_tile    typical        0.0026 ns
-vtx_tile    fast           0.0013 ns
-vtx_top     slow           0.0044 ns
-vtx_top     typical        0.0030 ns
-vtx_top     fast           0.0023 ns
+vtx_tile    slow           0.0043 ns
+vtx_tile    typical        0.0027 ns
+vtx_tile    fast           0.0014 ns
+vtx_top     slow           0.0052 ns
+vtx_top     typical        0.0028 ns
+vtx_top     fast           0.0022 ns
 ==========  =============  ==================================
 
 A tile view holds 1,254 arcs in the functional mode and 1,252 in the shift
 mode, and a view of the block 480 in either.
 
-The check was seen to fail on views made wrong on purpose. A tile view with
+The check was seen to fail on views made wrong on purpose, on the databases
+of runs t08 and p12e. A tile view with
 one setup arc raised by 0.020 ns failed on that arc alone, the tile's slow
 view renamed as the fast one failed on its operating point and on 1,254
 arcs, and a view cut off after 600 lines failed as unreadable. The view as
@@ -297,26 +303,20 @@ arcs, and a view cut off after 600 lines failed as unreadable. The view as
 Open items
 ----------
 
-The tile is signed off (SIGNOFF PASS vtx_tile on the layout of run t08). The
-block is not, and its sign-off reads SIGNOFF OPEN (run p12e).
+Both levels are signed off (SIGNOFF PASS vtx_tile and SIGNOFF PASS vtx_top,
+run r03), and the project's own checks pass. These weaknesses are known:
 
-* Setup of the block misses by 0.072 ns on 4 endpoints at the slow corner
-  (run p12e). The worst is the half-cycle scan path from tile 3's lock-up
-  latch into the east end's first scan stage. The project's flat timing
-  check finds the same path at -0.067 ns (run p12).
-* The flat clock skew at the slow corner is 0.823 ns against 0.7 ns
-  (run p12).
-* Sign-off's equivalence and RTL checks cannot list tile 0's four scan
-  inputs as inserted (a limit of the sign-off tool, listed in
-  ``signoff/pending``).
-* A stricter copy of the kit's antenna deck found 64 places at the tiles'
-  input gates on the GDS of run p10. It has not been run on the current GDS.
 * The tile views that the block's flow and sign-off read
   (``make tile-abstract``) come straight from ``write_timing_model``. Read
   back against the tile's functional mode at the slow corner, their
   clock-to-output arcs are up to 0.32 ns short and their setup and hold arcs
   up to 0.030 ns off, so the block's sign-off takes the tiles' outputs early.
   The paths across the tile edges are timed flat, with the tiles' netlists,
-  by the project's flat timing check. No port arc of the block's own views
-  passes through a tile.
-* Metal density has not been checked.
+  by the project's flat timing check, which passes with 0.28 ns of setup
+  slack or more (run r03). No port arc of the block's own views passes
+  through a tile.
+* The tiles' registers clock 0.25 to 0.32 ns after the block's own at the
+  slow corner (run r03), within the skew limit.
+* The LEF gives no metal area for the block's own wires at its pins.
+* Metal density has not been checked, because the block's GDS carries no
+  metal fill. The chip's fill covers it.

@@ -114,8 +114,8 @@ handoff-check:
 # PIN TABLES
 # Rewrites the tables that doc/integration.rst includes.
 HANDOFF_PIN_DOC ?= doc/integration_pins.rst
-HANDOFF_TOP_RUN ?= p12e
-HANDOFF_TILE_RUN ?= t08
+HANDOFF_TOP_RUN ?= r03
+HANDOFF_TILE_RUN ?= r03
 
 handoff-pins:
 	$(HANDOFF_OPENROAD) -python -exit -no_splash -no_init flow/handoff/pin_table.py \

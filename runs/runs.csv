@@ -26,3 +26,5 @@ p13,vtx_top,global route (closure changes with the platform RC),,,,,,,p14_top_cl
 p14,vtx_top,GDS (fitted RC; margin 0.15 ns; corridor clock tap),-0.065,,0.058,0,0,,p14_top_closure_trial.rst
 e14,vtx_top,ECO round on p14 and partial sign-off,-0.017,-0.017,0.064,0,0,,p14_top_closure_trial.rst
 d1,vtx_tile,GDS and full sign-off (input diodes),0.297,0,0.079,0,0,,p14_top_closure_trial.rst
+r02,both,make signoff from a clean checkout of d5a7625 (top failed only on a stale pending row),0.084,0,0.047,0,0,326418,r03_release.rst
+r03,both,make signoff from a clean checkout of 5bfd5f1; release 1.0,0.084,0,0.047,0,0,326418,r03_release.rst
