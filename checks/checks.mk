@@ -47,8 +47,12 @@ check-topmetal2-gds:
 	$(KLAYOUT_PYTHON) checks/topmetal2_gds.py $(CHECK_TOP_GDS)
 
 # TIMING
+# The routed levels are timed with sign-off's extraction of each corner, as the top's sign-off and the tile's views
+# read them, and the top with the tiles' views is compared with the flat design at every tile edge.
+CHECK_SPEF_ARGS = $(if $(filter 6_final,$(CHECK_STAGE)),--top-spef-dir build/signoff/vtx_top/parasitics \
+                    --tile-spef-dir build/signoff/vtx_tile/parasitics)
 check-flat-timing:
-	$(PYTHON) checks/flat_timing.py $(CHECK_TOP_ODB) $(CHECK_TILE_ODB) --build $(CHECK_BUILD)/timing
+	$(PYTHON) checks/flat_timing.py $(CHECK_TOP_ODB) $(CHECK_TILE_ODB) --build $(CHECK_BUILD)/timing $(CHECK_SPEF_ARGS)
 
 # Skew and insertion over every register of the top and the tiles, one OpenSTA session a corner
 check-flat-clock:

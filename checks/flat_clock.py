@@ -140,6 +140,17 @@ def main():
             entries = sorted(groups[group])
             print(f"  {corner} {group}: {len(entries)}, earliest {entries[0][0]:.3f} ns {entries[0][1]}, "
                   f"latest {entries[-1][0]:.3f} ns {entries[-1][1]}")
+        # Mean arrival of each tile's registers and of the top's flip-flops, a figure for the run records
+        means = {"top flip-flops": groups.get("top flip-flops", [])}
+        for tile in tiles:
+            means[tile] = [entry for group, entries in groups.items() if group.startswith("tiles ")
+                           for entry in entries if entry[1].startswith(tile + "/")]
+        means = {name: sum(latency for latency, _ in entries) / len(entries) for name, entries in means.items()
+                 if entries}
+        if "top flip-flops" in means and len(means) > 1:
+            top_mean = means.pop("top flip-flops")
+            print(f"NOTE {corner}: mean register arrival, top flip-flops {top_mean:.3f} ns, "
+                  + ", ".join(f"{name} {mean:.3f} ns ({mean - top_mean:+.3f})" for name, mean in means.items()))
         everything = sorted(entry for entries in groups.values() for entry in entries)
         (earliest, first), (latest, last) = everything[0], everything[-1]
         report(latest - earliest <= args.skew_limit,

@@ -10,6 +10,10 @@ TILES = 4
 UNANNOTATED_LIMIT = 1000
 MODES = ["func", "shift"]
 SECONDS = 1800
+CONCURRENT = 4
+EXTRACTIONS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+EDGE_TOLERANCE_NS = 0.04
+TOLERANCE_SOURCE = "Specification, Tile timing views"
 
 failures = []
 
@@ -51,6 +55,41 @@ def liberty_files():
     return found, abstract
 
 
+def corner_spef(folder, corner):
+    """Sign-off's SPEF of a corner in folder, or None without a folder."""
+    return folder / f"{EXTRACTIONS[corner]}.spef" if folder else None
+
+
+def run_sessions(jobs):
+    """Runs each (key, log, environment) in sta, CONCURRENT at a time; {key: (stdout, stderr, exit code) or None},
+    each session's output written to its log."""
+    results, running, waiting = {}, [], list(jobs)
+    while waiting or running:
+        while waiting and len(running) < CONCURRENT:
+            key, log, environment = waiting.pop(0)
+            try:
+                process = subprocess.Popen(["sta", "-no_splash", "-exit", "-threads", "1",
+                                            str(ROOT / "checks" / "flat_timing.tcl")], stdout=subprocess.PIPE,
+                                           stderr=subprocess.PIPE, text=True, env=environment, cwd=ROOT)
+            except OSError as error:
+                log.write_text(str(error))
+                results[key] = None
+                continue
+            running.append((key, log, process))
+        key, log, process = running.pop(0)
+        try:
+            out, err = process.communicate(timeout=SECONDS)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            out, err = process.communicate()
+            log.write_text(out + err + "\ntime-out\n")
+            results[key] = None
+            continue
+        log.write_text(out + err)
+        results[key] = (out, err, process.returncode)
+    return results
+
+
 def flat_inputs(top_odb, tile_odb, build, libraries, abstract, report):
     """Netlist and parasitics of each level in build, as ({level: netlist}, {level: spef}, extracted), or None
     after a reported failure."""
@@ -88,13 +127,21 @@ def main():
     parser.add_argument("top_odb", type=Path)
     parser.add_argument("tile_odb", type=Path)
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "checks" / "timing")
+    parser.add_argument("--top-spef-dir", type=Path, help="sign-off's parasitics of the top, one SPEF a corner")
+    parser.add_argument("--tile-spef-dir", type=Path, help="sign-off's parasitics of the tile, one SPEF a corner")
+    parser.add_argument("--views", type=Path, default=ROOT / "build" / "flow" / "tile" / "abstract",
+                        help="the tile's Liberty views that the top reads, vtx_tile_CORNER.lib")
+    parser.add_argument("--tolerance", type=float, default=EDGE_TOLERANCE_NS, help="ns")
     args = parser.parse_args()
     args.build = args.build.resolve()
     args.build.mkdir(parents=True, exist_ok=True)
 
     libraries, abstract = liberty_files()
+    views = {corner: args.views / f"vtx_tile_{corner}.lib" for corner in ("slow", "fast")}
+    spefs = [corner_spef(folder, corner) for folder in (args.top_spef_dir, args.tile_spef_dir) if folder
+             for corner in ("slow", "fast")]
     missing = [str(path) for path in [args.top_odb, args.tile_odb, abstract] + libraries["slow"]
-               + libraries["fast"] if not path.is_file()]
+               + libraries["fast"] + list(views.values()) + [spef for spef in spefs if spef] if not path.is_file()]
     if missing:
         report(False, "missing inputs: " + " ".join(missing))
         finish()
@@ -108,46 +155,75 @@ def main():
     print(f"NOTE clocks are {'propagated' if extracted else 'ideal'}, parasitics "
           f"{'extracted' if extracted else 'estimated from placement'}")
 
-    # FLAT SESSIONS, ONE A MODE
+    # SESSIONS
+    # For each mode and corner, the flat design and the top as its sign-off reads it (the tiles by their Liberty
+    # views), side by side, with the same top netlist, parasitics and SDC.
     names = {index: f"into tile {index}" for index in range(TILES)}
     names[0] = "west end into tile 0"
     names[TILES] = f"tile {TILES - 1} into the east end"
+    jobs = []
     for mode in MODES:
         for corner, check in (("slow", "max"), ("fast", "min")):
-            log = args.build / f"{mode}_{corner}.log"
-            environment = dict(os.environ, CHECK_LIBS=" ".join(str(path) for path in libraries[corner]),
-                               CHECK_CORNER=corner, CHECK_PATH_DELAY=check,
-                               CHECK_TOP_NETLIST=str(netlists["vtx_top"]),
-                               CHECK_TILE_NETLIST=str(netlists["vtx_tile"]),
-                               CHECK_TOP_SPEF=str(parasitics["vtx_top"]), CHECK_TILE_SPEF=str(parasitics["vtx_tile"]),
-                               CHECK_SDC=str(ROOT / "constraints" / f"vtx_top_{mode}.sdc"),
-                               CHECK_PROPAGATED="1" if extracted else "0")
-            result = run(["sta", "-no_splash", "-exit", "-threads", "2", str(ROOT / "checks" / "flat_timing.tcl")],
-                         log, environment)
-            lines = result.stdout.splitlines() if result else []
-            found = [re.match(r"BOUNDARY (\d+) (max|min) (slow|fast) (\S+) (\S+) (\S+)$", line) for line in lines]
-            found = [match for match in found if match]
-            errors = [line for line in (result.stdout + result.stderr).splitlines()
-                      if re.match(r"(Error|\[ERROR)", line)] if result else []
-            if result is None or result.returncode != 0 or "FLAT TIMING DONE" not in lines \
-                    or len(found) != TILES + 1 or errors:
-                report(False, f"{mode} at {corner}: the flat session did not finish cleanly, see {log}"
-                       + (f" ({errors[0]})" if errors else ""))
-                continue
+            for kind in ("flat", "view"):
+                log = args.build / f"{mode}_{corner}{'' if kind == 'flat' else '_view'}.log"
+                top_spef = corner_spef(args.top_spef_dir, corner) or parasitics["vtx_top"]
+                tile_spef = corner_spef(args.tile_spef_dir, corner) or parasitics["vtx_tile"]
+                libs = libraries[corner] + ([] if kind == "flat" else [views[corner]])
+                environment = dict(os.environ, CHECK_LIBS=" ".join(str(path) for path in libs),
+                                   CHECK_CORNER=corner, CHECK_PATH_DELAY=check,
+                                   CHECK_TOP_NETLIST=str(netlists["vtx_top"]),
+                                   CHECK_TILE_NETLIST=str(netlists["vtx_tile"]) if kind == "flat" else "",
+                                   CHECK_TOP_SPEF=str(top_spef), CHECK_TILE_SPEF=str(tile_spef),
+                                   CHECK_SDC=str(ROOT / "constraints" / f"vtx_top_{mode}.sdc"),
+                                   CHECK_PROPAGATED="1" if extracted else "0")
+                jobs.append(((mode, corner, kind, log), log, environment))
 
-            # Ties, constants and ports have no entry in a SPEF: 535 drivers on the routed top of run p09.
-            unannotated = [int(value) for value in re.findall(r"Found (\d+) unannotated drivers", result.stdout)]
-            report(not unannotated or unannotated[-1] <= UNANNOTATED_LIMIT,
-                   f"{mode} at {corner}: {unannotated[-1] if unannotated else 'no'} drivers without parasitics "
-                   f"(at most {UNANNOTATED_LIMIT})")
-            for match in found:
-                index, check, corner, slack, start, end = match.groups()
-                label = "setup" if check == "max" else "hold"
-                if slack == "none":
-                    report(False, f"{mode}: {label} at {corner}, {names[int(index)]}: no constrained path")
-                    continue
+    slacks = {}
+    for (mode, corner, kind, log), result in run_sessions(jobs).items():
+        lines = result[0].splitlines() if result else []
+        found = [re.match(r"BOUNDARY (\d+) (max|min) (slow|fast) (\S+) (\S+) (\S+)$", line) for line in lines]
+        found = [match for match in found if match]
+        errors = [line for line in (result[0] + result[1]).splitlines()
+                  if re.match(r"(Error|\[ERROR)", line)] if result else []
+        what = "flat session" if kind == "flat" else "session with the tile views"
+        if result is None or result[2] != 0 or "FLAT TIMING DONE" not in lines or len(found) != TILES + 1 or errors:
+            report(False, f"{mode} at {corner}: the {what} did not finish cleanly, see {log}"
+                   + (f" ({errors[0]})" if errors else ""))
+            continue
+
+        # Ties, constants and ports have no entry in a SPEF: 535 drivers on the routed top of run p09.
+        unannotated = [int(value) for value in re.findall(r"Found (\d+) unannotated drivers", result[0])]
+        report(not unannotated or unannotated[-1] <= UNANNOTATED_LIMIT,
+               f"{mode} at {corner}, {what}: {unannotated[-1] if unannotated else 'no'} drivers without "
+               f"parasitics (at most {UNANNOTATED_LIMIT})")
+        worst = [line.split()[3] for line in lines if line.startswith("WORST ")]
+        print(f"NOTE {mode} at {corner}, {what}: worst slack of the design {worst[0] if worst else 'not reported'} ns")
+        for match in found:
+            index, check, corner, slack, start, end = match.groups()
+            label = "setup" if check == "max" else "hold"
+            if slack == "none":
+                report(False, f"{mode}: {label} at {corner}, {names[int(index)]}: no constrained path ({what})")
+                continue
+            slacks[(mode, corner, int(index), kind)] = (float(slack), start, end)
+            if kind == "flat":
                 report(float(slack) >= 0, f"{mode}: {label} at {corner}, {names[int(index)]}: worst slack {slack} "
                        f"ns ({start} to {end})")
+
+    # AGREEMENT OF THE TOP'S VIEW OF THE TILES WITH FLAT TIMING
+    # Each edge's worst slack as the top's sign-off reads it (tile views) against the flat design's.
+    for mode in MODES:
+        for corner, check in (("slow", "max"), ("fast", "min")):
+            label = "setup" if check == "max" else "hold"
+            for index in range(TILES + 1):
+                flat = slacks.get((mode, corner, index, "flat"))
+                view = slacks.get((mode, corner, index, "view"))
+                if flat is None or view is None:
+                    continue
+                difference = view[0] - flat[0]
+                report(abs(difference) <= args.tolerance,
+                       f"{mode}: {label} at {corner}, {names[int(index)]}: tile views {view[0]:.4f} ns, flat "
+                       f"{flat[0]:.4f} ns, difference {difference:+.4f} ns (at most {args.tolerance:g} ns, "
+                       f"{TOLERANCE_SOURCE}); view path {view[1]} to {view[2]}")
     finish()
 
 

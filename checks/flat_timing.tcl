@@ -1,9 +1,15 @@
+# WORST SLACK THROUGH EACH TILE EDGE AT ONE CORNER
+# The flat design (the tiles' netlists and parasitics under the top), or the top with the tiles' Liberty views.
 # One corner a session, with no named corners: with define_corners, read_spef -corner left most of the tiles' nets
 # and some of the top's without parasitics, and the clock paths of the fast corner read 0.48 ns short.
+# Without CHECK_TILE_NETLIST the tiles enter by the Liberty view among CHECK_LIBS, as the top's sign-off reads them.
 foreach library $::env(CHECK_LIBS) {
   read_liberty $library
 }
-read_verilog $::env(CHECK_TILE_NETLIST)
+set flat [expr {$::env(CHECK_TILE_NETLIST) ne ""}]
+if { $flat } {
+  read_verilog $::env(CHECK_TILE_NETLIST)
+}
 read_verilog $::env(CHECK_TOP_NETLIST)
 link_design vtx_top
 
@@ -13,8 +19,10 @@ set tiles [lsort -command {apply {{a b} {expr {[regexp -inline {\d+} [get_name $
 # PARASITICS
 if { $::env(CHECK_TOP_SPEF) ne "" } {
   read_spef $::env(CHECK_TOP_SPEF)
-  foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
+  if { $flat } {
+    foreach tile $tiles {
+      read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
+    }
   }
   report_parasitic_annotation
 }
@@ -32,8 +40,10 @@ foreach tile $tiles {
 }
 lappend boundaries [get_pins -of_objects [lindex $tiles end] -filter "direction == output"]
 
+# A tile input is a pin on the path in the flat design, and the path's end at a tile's view.
 proc worst { check pins } {
-  set paths [find_timing_paths -through $pins -path_delay $check -group_path_count 1 \
+  set key [expr {!$::flat && [get_property [lindex $pins 0] direction] eq "input" ? "-to" : "-through"}]
+  set paths [find_timing_paths $key $pins -path_delay $check -group_path_count 1 \
                -endpoint_path_count 1 -sort_by_slack]
   set found ""
   foreach path $paths {
@@ -56,8 +66,10 @@ foreach pins $boundaries {
   if { $found eq "" } {
     puts "BOUNDARY $index $check $corner none - -"
   } else {
-    puts "BOUNDARY $index $check $corner [format %.3f [lindex $found 0]] [lindex $found 1] [lindex $found 2]"
+    puts "BOUNDARY $index $check $corner [format %.4f [lindex $found 0]] [lindex $found 1] [lindex $found 2]"
   }
   incr index
 }
+# The whole design's worst slack, to compare the session with sign-off's own figure
+puts "WORST $::env(CHECK_PATH_DELAY) $::env(CHECK_CORNER) [format %.4f [expr {[sta::worst_slack_cmd $::env(CHECK_PATH_DELAY)] * 1e9}]]"
 puts "FLAT TIMING DONE"

@@ -219,58 +219,84 @@ analysis of the block needs the tile's views and the kit's SRAM views.
 Timing views
 ~~~~~~~~~~~~
 
-Each view is written by ``write_timing_model`` in an OpenROAD session of its
-own, on the routed database with sign-off's SPEF of that corner and the
-mode's SDC, with derates, clock uncertainty and the clock port's driver
-taken out, since the chip applies its own. A session holds one corner,
-because a view written with several corners loaded takes the slow corner's
-clock-to-output. The block's views time the tiles by the tile views that
-its sign-off reads.
+Every view comes from one writer, ``flow/handoff/view.sh``. It writes the
+view with ``write_timing_model`` in an OpenROAD session of its own, on the
+routed database with sign-off's SPEF of that corner and the mode's SDC, with
+clock uncertainty and the clock port's driver taken out, since the chip
+applies its own. A session holds one corner, because a view written with
+several corners loaded takes the slow corner's clock-to-output. The same
+script then reads the view back (below), and a view that fails is removed.
 
-The two modes give separate views. They differ in the period, in the arcs
-that case analysis removes (``rst_n`` has no arc in the shift mode) and in
-the arcs of ``scan_en`` and ``test_mode``, which have none in either mode.
+The tile's views that the block's flow and sign-off read are made by this
+writer too (``make tile-abstract``), before the block is built. They hold
+the paths of both modes in one view a corner, because the block's sign-off
+times its shift mode with the same views, and are handed off as
+``vtx_tile_all_CORNER.lib``. The tile's LEF that the block reads carries
+the pins' antenna areas, as the handed-off one does.
 
-Three parts of each view are set by ``flow/handoff/output_tables.py``
-after ``write_timing_model``, from measurements in the same session.
+The two modes give separate views of the block and of the tile. They differ
+in the period, in the arcs that case analysis removes (``rst_n`` has no arc
+in the shift mode) and in the arcs of ``scan_en`` and ``test_mode``, which
+have none in either mode.
+
+Four parts of each view are set by ``flow/handoff/output_tables.py`` after
+``write_timing_model``, from measurements on the level itself.
 
 * Clock-to-output tables. ``write_timing_model`` subtracts the driver's
   delay into the block's own output net from every table entry, so a chip
   that looks the table up with its own net's capacitance would get a delay
   short by the block's wire, up to 0.23 ns on the tile's east outputs at the
   slow corner. The tables hold the delay and slew measured at each of their
-  load points instead.
+  load points instead, without derates, since the chip derates them.
+* Setup and hold constraints. The chip applies no derate to a constraint,
+  so each is the margin measured with the level's own 5% derates on its
+  internal data and clock paths. The delay of the SDC's driving cell is
+  taken out of the margin, because at the chip that delay belongs to the
+  path that reaches the pin. Written underated and with the driver's delay
+  in, as in release 1.0, the tile's constraints made the block's sign-off
+  read the tile edges up to 0.19 ns kinder or 0.10 ns harsher than flat
+  timing.
 * Clock tree arcs. On the block, whose tiles and SRAMs are macros,
   ``write_timing_model`` gave a latest latency below the earliest (1.34 and
   2.12 ns at the slow corner). Both arcs are set to the range of clock
-  arrival at the level's own registers.
+  arrival at the level's own registers, without derates.
 * Asynchronous inputs. In the functional mode the block's ``rst_n`` is
   bounded by ``set_max_delay`` alone, and ``write_timing_model`` makes a
   setup arc of that bound. The arc is taken out, so the chip does not time
   ``rst_n`` to clk_core. The bound itself is checked by the block's
   sign-off.
 
+A constraint is a scalar, so it holds for the edge rate of the SDC's driving
+cell (``sg13g2_buf_2``) at the pin. A much slower edge makes the view kind:
+tile 0's scan inputs, driven by the west lock-up latches with 0.53 ns
+edges, read 0.14 ns kinder than flat timing before each latch got a buffer.
+
 Read-back
 ~~~~~~~~~
 
 ``flow/handoff/readback.py`` reads each view back against flat timing of
 its own routed database at its corner, with the same SPEF and the mode's
-SDC. Every input is timed from the clock edge at the clk_core pin, so that
-the setup and hold margin of each input edge can be compared with the
-view's constraint. Every output is timed to the port, at the SDC's load, so
-that its earliest and latest arrival can be compared with the view's delay
-table. The clock tree arcs are compared with the earliest and latest clock
-arrival at the level's own registers.
+SDC. Every input is timed from the clock edge at the clk_core pin with the
+SDC's derates, less its driving cell's delay, so that the setup and hold
+margin of each input edge can be compared with the view's constraint. Every
+output is timed to the port without derates, at the SDC's load, so that its
+earliest and latest arrival can be compared with the view's delay table.
+The clock tree arcs are compared with the earliest and latest clock arrival
+at the level's own registers.
 
 A view fails when an arc differs by more than 0.002 ns (setup, hold, clock
 tree) or 0.010 ns (clock-to-output, read between the table's load points),
 when the view and the flat design disagree on which arcs exist, or when a
 line of the view cannot be read, a session does not finish or its operating
-point is not that of the corner's cells. An input that the SDC bounds by
-``set_max_delay`` alone must have no arc. The clock-to-output tables and the
-clock tree arcs are measured by the same timer that reads them back, so for
-those the read-back guards against a wrong view, corner, load or mode rather
-than against the timer.
+point is not that of the corner's cells. The specification (Tile timing
+views) gives the reasons for both limits. An input that the SDC bounds by
+``set_max_delay`` alone must have no arc. Every set part of a view is
+measured by the same timer that reads it back, so the read-back guards
+against a wrong view, corner, load or mode rather than against the timer.
+The comparison with the chip's own reading is the project's flat timing
+check (``make check-flat-timing``), which times the block twice at every
+tile edge, once flat and once with the tiles' views, and requires the two
+worst slacks to agree within 0.04 ns.
 
 Every view passes (``make handoff`` on the databases of run r03, summary in
 ``build/handoff/readback.txt``). The setup,

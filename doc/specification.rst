@@ -608,6 +608,38 @@ rst_n      3.0 ns for the route from the top's         0 ns
            synchronizer along the corridor
 =========  ==========================================  ==========================
 
+Tile timing views
+~~~~~~~~~~~~~~~~~
+
+The top's flow and sign-off time each tile by its Liberty view at the corner,
+one view a corner that holds the paths of both modes. The same views are
+handed off. Each is written from the routed tile with sign-off's extraction,
+in a session with that corner's libraries only. Its clock-to-output tables
+and clock tree arcs are measured at the tile without derates, because the top
+derates them as it reads them. Its setup and hold constraints are measured
+with the tile's own 5% derates, because the top applies no derate to a
+constraint. Before the top reads a view, the tile is timed flat at that corner
+with the same extraction and SDC, and the view is rejected when an arc differs
+from flat timing by more than:
+
+* 0.002 ns for a setup, hold or clock tree arc. These are scalar arcs, written
+  to 10 fs, so the limit leaves room for rounding only.
+* 0.010 ns for a clock-to-output arc. Its table is looked up between load
+  points at the load of the flat session, and the lookup is linear between
+  points on a curve that is not, which was 0.0043 ns at most at the slow
+  corner on the tile of release 1.0.
+
+The top's worst slack through each tile edge (the west end into tile 0, each
+tile into the next, the last tile into the east end), with the tiles by their
+views, must agree with the flat design's within 0.04 ns at the slow corner
+(setup) and the fast corner (hold), in both modes. The difference is made of
+the view's own error above and of what a scalar arc cannot follow: the edge
+rate of the top's clock at the tile's clock pin and of each data input, and
+the edge at a tile output, which the view gives for a load lumped at the pin
+where the top spreads it along its wire. On the databases of release 1.0 the
+last one alone read an output 0.031 ns later in the view than in the flat
+design. Every tile input is driven by a buffer, as the tile's SDC assumes.
+
 Clocking and test
 -----------------
 

@@ -36,9 +36,14 @@ HANDOFF_LIBS_vtx_top = $(call HANDOFF_CELLS,$(1)) \
 
 HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
   $(foreach corner,$(HANDOFF_CORNERS),$(level)-$(mode)-$(corner))))
+# The tile's views that the block's flow and sign-off read (make tile-abstract, both modes' paths in one view) are
+# handed off as they are, as vtx_tile_all_CORNER.lib, and read back with the tile's flow SDC.
+HANDOFF_TILE_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),vtx_tile-all-$(corner))
+HANDOFF_SDC_OF = $(if $(filter all,$(2)),flow/tile/flow.sdc,constraints/$(1)_$(2).sdc)
 
 .PHONY: handoff handoff-views handoff-check handoff-pins $(addprefix handoff-,$(HANDOFF_LEVELS)) \
-        $(addprefix handoff-timing-,$(HANDOFF_VIEWS)) $(addprefix handoff-check-,$(HANDOFF_VIEWS))
+        $(addprefix handoff-timing-,$(HANDOFF_VIEWS) $(HANDOFF_TILE_VIEWS)) \
+        $(addprefix handoff-check-,$(HANDOFF_VIEWS) $(HANDOFF_TILE_VIEWS))
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check
@@ -47,7 +52,7 @@ handoff-views: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 # LAYOUT VIEWS AND NETLISTS
 define HANDOFF_LEVEL_RULES
-handoff-$(1): $(addprefix handoff-timing-,$(filter $(1)-%,$(HANDOFF_VIEWS)))
+handoff-$(1): $(addprefix handoff-timing-,$(filter $(1)-%,$(HANDOFF_VIEWS) $(HANDOFF_TILE_VIEWS)))
 	mkdir -p $(HANDOFF_OUT)/$(1)/work
 	HANDOFF_LEVEL=$(1) HANDOFF_ODB=$(HANDOFF_ODB_$(1)) HANDOFF_VIEWS=$(HANDOFF_OUT)/$(1)/work \
 	  $(HANDOFF_OPENROAD) -exit -no_splash -no_init -threads $(HANDOFF_THREADS) flow/handoff/abstract.tcl \
@@ -64,21 +69,16 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_LEVEL_RULES,$(level))))
 
 # TIMING VIEWS AND PORT CONSTRAINTS
-# One session a view and one for its constraints. The constraints need the clock port's driver, which the
-# timing view must not have, and a budget with a reference pin cannot be taken back in a session.
+# One session a view (view.sh, which reads it back), and one for its constraints. The constraints need the clock
+# port's driver, which the timing view must not have, and a budget with a reference pin cannot be taken back in a
+# session.
 define HANDOFF_TIMING_RULES
 handoff-timing-$(1)-$(2)-$(3):
 	mkdir -p $(HANDOFF_OUT)/$(1)/work
-	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
-	  HANDOFF_LIBS="$(call HANDOFF_LIBS_$(1),$(3))" HANDOFF_SDC=constraints/$(1)_$(2).sdc \
-	  HANDOFF_SPEF=$(HANDOFF_SPEF_$(1))/$(HANDOFF_EXTRACTION_$(3)).spef \
-	  HANDOFF_LIBERTY=$(HANDOFF_OUT)/$(1)/$(1)_$(2)_$(3).lib \
-	  HANDOFF_TABLES=$(HANDOFF_OUT)/$(1)/work/$(1)_$(2)_$(3).tables \
-	  $(HANDOFF_OPENROAD) -exit -no_splash -no_init -threads $(HANDOFF_THREADS) flow/handoff/timing_view.tcl \
-	  > $(HANDOFF_OUT)/$(1)/work/$(1)_$(2)_$(3).lib.log 2>&1 \
-	  || { tail -20 $(HANDOFF_OUT)/$(1)/work/$(1)_$(2)_$(3).lib.log; exit 1; }
-	$(HANDOFF_PYTHON) flow/handoff/output_tables.py $(HANDOFF_OUT)/$(1)/$(1)_$(2)_$(3).lib \
-	  $(HANDOFF_OUT)/$(1)/work/$(1)_$(2)_$(3).tables
+	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_OPENROAD=$(HANDOFF_OPENROAD) HANDOFF_PYTHON=$(HANDOFF_PYTHON) \
+	  flow/handoff/view.sh $(1) $(2) $(3) $(HANDOFF_ODB_$(1)) constraints/$(1)_$(2).sdc \
+	  $(HANDOFF_SPEF_$(1))/$(HANDOFF_EXTRACTION_$(3)).spef $(HANDOFF_OUT)/$(1)/$(1)_$(2)_$(3).lib \
+	  $(HANDOFF_OUT)/$(1)/work $(call HANDOFF_LIBS_$(1),$(3))
 	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
 	  HANDOFF_LIBS="$(call HANDOFF_LIBS_$(1),$(3))" HANDOFF_SDC=constraints/$(1)_$(2).sdc \
 	  HANDOFF_SPEF=$(HANDOFF_SPEF_$(1))/$(HANDOFF_EXTRACTION_$(3)).spef \
@@ -86,25 +86,37 @@ handoff-timing-$(1)-$(2)-$(3):
 	  $(HANDOFF_OPENROAD) -exit -no_splash -no_init -threads $(HANDOFF_THREADS) flow/handoff/port_constraints.tcl \
 	  > $(HANDOFF_OUT)/$(1)/work/$(1)_$(2)_$(3).sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_OUT)/$(1)/work/$(1)_$(2)_$(3).sdc.log; exit 1; }
+endef
 
+define HANDOFF_CHECK_RULES
 handoff-check-$(1)-$(2)-$(3):
 	mkdir -p $(HANDOFF_OUT)/readback
 	HANDOFF_THREADS=$(HANDOFF_THREADS) $(HANDOFF_PYTHON) flow/handoff/readback.py \
 	  $(HANDOFF_OUT)/$(1)/$(1)_$(2)_$(3).lib --cell $(1) --library $(1)_$(2)_$(3) --odb $(HANDOFF_ODB_$(1)) \
-	  --spef $(HANDOFF_SPEF_$(1))/$(HANDOFF_EXTRACTION_$(3)).spef --sdc constraints/$(1)_$(2).sdc \
+	  --spef $(HANDOFF_SPEF_$(1))/$(HANDOFF_EXTRACTION_$(3)).spef --sdc $(call HANDOFF_SDC_OF,$(1),$(2)) \
 	  --libs "$(call HANDOFF_LIBS_$(1),$(3))" --work $(HANDOFF_OUT)/readback \
 	  > $(HANDOFF_OUT)/readback/$(1)_$(2)_$(3).txt; \
 	status=$$$$?; grep -v '^PASS' $(HANDOFF_OUT)/readback/$(1)_$(2)_$(3).txt; exit $$$$status
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call HANDOFF_TIMING_RULES,$(level),$(mode),$(corner))))))
+  $(eval $(call HANDOFF_TIMING_RULES,$(level),$(mode),$(corner))) \
+  $(eval $(call HANDOFF_CHECK_RULES,$(level),$(mode),$(corner))))))
+
+define HANDOFF_TILE_VIEW_RULES
+handoff-timing-vtx_tile-all-$(1):
+	@test -f $(HANDOFF_TILE_MODELS)/vtx_tile_$(1).lib || { echo "handoff: no tile view $(1), run make tile-abstract"; exit 1; }
+	mkdir -p $(HANDOFF_OUT)/vtx_tile
+	cp $(HANDOFF_TILE_MODELS)/vtx_tile_$(1).lib $(HANDOFF_OUT)/vtx_tile/vtx_tile_all_$(1).lib
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_TILE_VIEW_RULES,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_CHECK_RULES,vtx_tile,all,$(corner))))
 
 # READ-BACK
 # Each timing view against flat timing of its own routed database at its corner. Every view is checked even
 # after one fails, so that one run lists them all.
 handoff-check:
 	@failed=""; \
-	for view in $(HANDOFF_VIEWS); do \
+	for view in $(HANDOFF_VIEWS) $(HANDOFF_TILE_VIEWS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check-$$view || failed="$$failed $$view"; \
 	done; \
 	grep -h '^readback ' $(HANDOFF_OUT)/readback/*.txt > $(HANDOFF_OUT)/readback.txt || true; \

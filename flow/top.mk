@@ -8,7 +8,8 @@ TOP_EARLY_INPUT := $(TOP_RESULTS)/3_place.odb
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-outline top-timing top-clock top-images
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-outline top-timing top-clock top-images \
+  top-unit-picture
 
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for 64 fF, which stops
 # repair_design. The flow reads copies with 0.064 pF.
@@ -64,6 +65,12 @@ top-images:
 	  IMAGE_PREFIX=$(TOP_REPORTS)/5_1_grt MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  IMAGE_ROUTE_TCL="flow/common/fastroute.tcl flow/top/global_route.tcl" \
 	  openroad -gui -no_splash -exit flow/top/images.tcl
+
+# Standard cells and macros of the routed ECO top, coloured by design unit
+top-unit-picture:
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_WORK)/results/ihp-sg13g2/vtx_top/eco/6_final.odb \
+	  IMAGE_PREFIX=$(TOP_WORK)/reports/ihp-sg13g2/vtx_top/eco/6_final \
+	  openroad -gui -no_splash -exit flow/top/unit_picture.tcl
 
 # ECO ROUND
 # Repairs the routed top with sign-off's parasitics (make top-eco-parasitics) in the flow variant eco, then runs

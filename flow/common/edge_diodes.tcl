@@ -1,8 +1,8 @@
 # ANTENNA DIODES AT THE TILE EDGES
 # The tile's abstract carries no gate area, so neither level's antenna repair sees a net that crosses the tile edge
 # as a whole, and a stricter reading of the kit's deck found such nets over the ratio at the tile inputs (run p10).
-# A diode is placed before global routing, in the tile beside each input pin and at the top beside each gate that a
-# tile drives, then legalized.
+# A diode is placed before global routing beside each gate that a tile input drives, in the tile, and at the top
+# beside each gate that a tile drives, then legalized.
 proc edge_diode { net x y } {
   set block [ord::get_db_block]
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] edge_diode_[incr ::edge_diodes]]
@@ -17,20 +17,27 @@ proc edge_signal { net } {
 
 set ::edge_diodes 0
 set edge_block [ord::get_db_block]
-set edge_core [$edge_block getCoreArea]
 set edge_tiles [lsearch -all -inline -not [lmap inst [$edge_block getInsts] {
   expr {[[$inst getMaster] getName] eq "vtx_tile" ? $inst : ""}}] {}]
 
 if { [llength $edge_tiles] == 0 } {
-  # Tile: one diode a signal input, at its pin, inside the core
+  # Tile: one diode beside each gate on a signal input's net, and the net kept as it is from here on. A diode at the
+  # pin itself was legalized 69 um away in the crowded pin band, and the hold repair at global route then put a delay
+  # cell between them, on wiring that reached Metal4: the stricter deck read a ratio of 601 at that cell's input in
+  # the top's GDS (run r03). Held unchanged, the net keeps its gate beside its diode; later repair buffers behind it.
   foreach bterm [$edge_block getBTerms] {
-    if { [$bterm getIoType] ne "INPUT" || ![edge_signal [$bterm getNet]] } {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || ![edge_signal $net] } {
       continue
     }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$edge_core xMin]), [$edge_core xMax] - 1440)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$edge_core yMin]), [$edge_core yMax] - 3780)}]
-    edge_diode [$bterm getNet] $x $y
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      lassign [[$load getInst] getLocation] x y
+      edge_diode $net $x $y
+    }
+    $net setDoNotTouch 1
   }
 } else {
   # Top: one diode beside each cell input that a tile output drives

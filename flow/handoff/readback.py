@@ -100,7 +100,9 @@ def main():
     args.work.mkdir(parents=True, exist_ok=True)
 
     # VIEW
-    missing = [str(path) for path in [args.view, Path(args.odb), Path(args.spef), Path(args.sdc)]
+    # --spef estimate: the placement estimate of a level that is placed but not routed, as the view was written
+    spefs = [] if args.spef == "estimate" else [Path(args.spef)]
+    missing = [str(path) for path in [args.view, Path(args.odb), Path(args.sdc)] + spefs
                + [Path(library) for library in args.libs.split()] if not path.is_file()]
     if missing:
         report(False, "missing inputs: " + " ".join(missing))

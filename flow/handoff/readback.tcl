@@ -18,8 +18,8 @@ rename ::set_output_delay_of_sdc ::set_output_delay
 report_parasitic_annotation
 
 # PORTS TIMED AT THE CLOCK PIN
-set_timing_derate -early 1.0 -cell_delay -net_delay
-set_timing_derate -late 1.0 -cell_delay -net_delay
+# Setup and hold of the inputs with the SDC's derates, as the view's constraints hold them; the outputs' delays and
+# the clock tree without, as the view's delay arcs hold them (timing_view.tcl).
 set_clock_uncertainty 0 [all_clocks]
 set clock [lindex [all_clocks] 0]
 set period [get_property $clock period]
@@ -42,8 +42,34 @@ proc ns { seconds } {
   format %.5f [expr { $seconds * 1e9 }]
 }
 
+# Delay of the SDC's driving cell at an input, in seconds: the earliest arrival at a gate on the port's net, since
+# the port's own vertex arrives at the input delay and the wire to the nearest gate is short
+proc driver_delay { port transition side } {
+  set found ""
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if { $load eq "" } {
+      continue
+    }
+    set time [get_property $load arrival_${side}_${transition}]
+    if { $time ne "" && $time ne "INF" && $time ne "-INF" && ($found eq "" || $time < $found) } {
+      set found $time
+    }
+  }
+  if { $found eq "" } {
+    error "no arrival at a gate on input [get_full_name $port]"
+  }
+  return [expr { $found * 1e-9 }]
+}
+
 # INPUTS
 # Setup margin is the period less the slack, hold margin the negative hold slack, both from the port's own edge.
+# The SDC's driving cell gives each input its edge rate, but its delay is taken out of the margin, since at the chip
+# the driving cell's delay is part of the path to the pin (run r03: 0.099 ns on a tile's scan input).
 foreach port $inputs {
   set name [get_full_name $port]
   foreach transition {rise fall} {
@@ -69,7 +95,11 @@ foreach port $inputs {
           dict set worst $edge $margin
         }
       }
+      if { [dict size $worst] } {
+        set driver [driver_delay $port $transition $side]
+      }
       dict for {edge margin} $worst {
+        set margin [expr { $side eq "max" ? $margin - $driver : $margin + $driver }]
         puts "ARC $check $name $transition $edge [ns $margin]"
       }
     }
@@ -77,6 +107,8 @@ foreach port $inputs {
 }
 
 # OUTPUTS
+set_timing_derate -early 1.0 -cell_delay -net_delay
+set_timing_derate -late 1.0 -cell_delay -net_delay
 # The model holds one delay for each launch edge, which serves both setup and hold at the chip, so the earliest
 # arrival is compared with it as well as the latest.
 foreach port $outputs {

@@ -1,4 +1,9 @@
+# A SPEF, or "estimate" for the placement estimate of a level that is placed but not yet routed
 proc read_parasitics { spef } {
+  if { $spef eq "estimate" } {
+    estimate_parasitics -placement
+    return
+  }
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef $spef
   sta::set_path_divider /
@@ -23,7 +28,15 @@ proc load_design { odb libraries } {
 # The mode's SDC on the routed design, with the tree propagated. The SPEF is read before the SDC, because
 # at_mean_arrival times the clock tree, and again after it, because the timer keeps each net's reduced model from
 # the first arrival and a later set_load would not reach it.
+# A placed level without its tree ("estimate") keeps ideal clocks, with the platform's layer RC.
 proc read_mode { sdc spef } {
+  if { $spef eq "estimate" } {
+    set ::clock_tree_built 0
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source $sdc
+    read_parasitics $spef
+    return
+  }
   set ::clock_tree_built 1
   read_parasitics $spef
   source $sdc

@@ -16,7 +16,11 @@ read_mode $::env(HANDOFF_SDC) $spef
 report_parasitic_annotation
 
 # MODEL
-# The chip applies its own derates and uncertainty to the model's arcs, so both are taken out here.
+# The chip applies its own uncertainty and derates to the model's delay arcs, so both are taken out here. It
+# applies no derate to the model's setup and hold constraints, so those are replaced by output_tables.py with the
+# margins that readback.tcl measures with the SDC's derates on the block's own paths (view.sh). With every arc
+# underated, the top's sign-off read setup at the tile inputs up to 0.15 ns and hold up to 0.064 ns kinder than flat
+# timing (release 1.0's databases).
 set_timing_derate -early 1.0 -cell_delay -net_delay
 set_timing_derate -late 1.0 -cell_delay -net_delay
 set_clock_uncertainty 0 [all_clocks]

@@ -61,6 +61,140 @@ proc eco_pin_slack { instance term side } {
   return [expr {$slack eq "" || $slack eq "INF" ? 1e3 : $slack}]
 }
 
+# TRUNK SHIFT
+# Sign-off's extraction reads the top's register tree faster than the placement estimate that balanced it, while
+# the tiles' branches along the corridor come out about as estimated: in release 1.0 the tiles' registers clocked
+# 0.25 to 0.32 ns after the top's on average at the slow corner, and 0.11 ns at the fast corner (flat timing, run
+# r03). Everything of the top hangs below the head of one of its trunks (clock_trunk_END_1, cts_macros.tcl), SRAMs
+# and clock gates too, so a cell at a trunk's head moves launch and capture of the top's own paths together and
+# changes only the paths to and from the tiles. Each trunk gets the buffer or delay cell, or none, that brings the
+# mean clock arrival of its registers closest to the tiles' mean register arrival, measured by the larger miss of
+# the slow (latest) and the fast (earliest) corner. A tile's mean register arrival is its clock pin's arrival plus
+# the middle of its view's clock tree arcs.
+set trunk_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set trunk_tolerance 0.03   ;# ns of miss left alone
+
+# The trunk head above a register's clock pin, or "" for a register on no trunk
+proc eco_trunk_head { pin port_net } {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set head ""
+  while { $net != "NULL" && $net != $port_net } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match clock_trunk_* [$inst getName]] } {
+      set head $inst
+    }
+    set input [$inst findITerm [expr {[[$driver getMTerm] getName] eq "GCLK" ? "CLK" : "A"}]]
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return [expr {$net == $port_net ? $head : ""}]
+}
+
+# {trunk head name: {slow mean, fast mean}} of the top's registers, and the tiles' mean at both corners
+proc eco_mean_arrivals { port_net } {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin [eco_clock_pins] {
+    set head [eco_trunk_head $pin $port_net]
+    if { $head eq "" } {
+      continue
+    }
+    dict update sums [$head getName] entry {
+      lassign [expr {[info exists entry] ? $entry : {0.0 0.0 0}}] slow fast count
+      set entry [list [expr {$slow + [clock_arrival $pin max]}] [expr {$fast + [clock_arrival $pin min]}] \
+                   [expr {$count + 1}]]
+    }
+  }
+  set means [dict map {name entry} $sums {
+    lassign $entry slow fast count
+    list [expr {$slow / $count}] [expr {$fast / $count}]
+  }]
+  lassign [tile_insertion slow] slow_first slow_last
+  lassign [tile_insertion fast] fast_first fast_last
+  set tile_slow 0.0
+  set tile_fast 0.0
+  set tiles 0
+  foreach {name term} [[odb::dbStringProperty_find $block clock_macro_pins] getValue] {
+    if { [[[$block findInst $name] getMaster] getName] eq "vtx_tile" } {
+      set tile_slow [expr {$tile_slow + [clock_arrival [get_pins $name/$term] max] + ($slow_first + $slow_last) / 2}]
+      set tile_fast [expr {$tile_fast + [clock_arrival [get_pins $name/$term] min] + ($fast_first + $fast_last) / 2}]
+      incr tiles
+    }
+  }
+  return [list $means [expr {$tile_slow / $tiles}] [expr {$tile_fast / $tiles}]]
+}
+
+proc eco_report_means { label port_net } {
+  lassign [eco_mean_arrivals $port_net] means tile_slow tile_fast
+  puts [format "eco: %s, tiles' mean register arrival %.3f ns slow, %.3f ns fast" $label $tile_slow $tile_fast]
+  dict for {name mean} $means {
+    lassign $mean slow fast
+    puts [format "eco: %s, registers below %s %.3f ns slow (%+.3f), %.3f ns fast (%+.3f)" $label $name \
+      $slow [expr {$slow - $tile_slow}] $fast [expr {$fast - $tile_fast}]]
+  }
+  return [list $means $tile_slow $tile_fast]
+}
+
+set port_net [[$block findBTerm clk_core] getNet]
+lassign [eco_report_means "before the trunk shift" $port_net] means tile_slow tile_fast
+set ::eco_trunk_cells 0
+foreach name [dict keys $means] {
+  lassign [eco_mean_arrivals $port_net] now tile_slow tile_fast
+  lassign [dict get $now $name] slow fast
+  set best_miss [expr {max(abs($tile_slow - $slow), abs($tile_fast - $fast))}]
+  if { $best_miss <= $trunk_tolerance } {
+    puts [format "eco: %s within %.3f ns of the tiles, left alone" $name $best_miss]
+    continue
+  }
+  # A delay cell between the port net and the trunk's head, tried with each master in turn
+  set head [$block findInst $name]
+  set input [$head findITerm A]
+  lassign [$input getAvgXY] found x y
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $trunk_cells 0]] eco_trunk_delay_[incr ::eco_trunk_cells]]
+  set output [odb::dbNet_create $block eco_trunk_delay_net_$::eco_trunk_cells]
+  $output setSigType CLOCK
+  $input disconnect
+  $input connect $output
+  [$cell findITerm A] connect $port_net
+  [$cell findITerm X] connect $output
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set best ""
+  foreach master $trunk_cells {
+    replace_cell [get_cells [$cell getName]] $master
+    # The cell's input replaces the trunk buffer's on the port net, which moves the tiles' arrival too.
+    lassign [eco_mean_arrivals $port_net] trial trial_tile_slow trial_tile_fast
+    lassign [dict get $trial $name] trial_slow trial_fast
+    set miss [expr {max(abs($trial_tile_slow - $trial_slow), abs($trial_tile_fast - $trial_fast))}]
+    puts [format "eco: %s with %s: %.3f ns slow, %.3f ns fast, miss %.3f ns" $name $master $trial_slow $trial_fast $miss]
+    if { $miss < $best_miss } {
+      set best $master
+      set best_miss $miss
+    }
+  }
+  if { $best eq "" } {
+    # No master does better than none: the cell is taken out again.
+    $input disconnect
+    [$cell findITerm A] disconnect
+    [$cell findITerm X] disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    $input connect $port_net
+    puts "eco: $name keeps its arrival, no delay cell does better"
+    continue
+  }
+  replace_cell [get_cells [$cell getName]] $best
+  puts [format "eco: %s delayed by %s, miss %.3f ns" $name $best $best_miss]
+}
+eco_report_means "after the trunk shift" $port_net
+
 for {set round 1} {$round <= 6} {incr round} {
   sta::worst_slack_cmd max
   lassign [tile_insertion slow] earliest latest
@@ -289,6 +423,20 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# The round changes no constraint, so the variant keeps the 5_route.sdc copied from its source. Written here,
-# write_sdc stopped with 'invalid command name "odb"' after the round's edits (first try of the setup repair).
+# CONSTRAINTS
+# The round changes no constraint, so the variant keeps the 5_route.sdc copied from its source. write_sdc once
+# stopped here with 'invalid command name "odb"' (first try of the setup repair, run p12), which has not recurred
+# since; its cause was not found. The timer's constraints are now written beside the copy and must match it, apart
+# from the round's own temporary edge limit.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.written.sdc
+proc eco_sdc_lines { path } {
+  set stream [open $path]
+  set lines [lsearch -all -inline -not -regexp [split [read $stream] \n] {^\s*(#|$)}]
+  close $stream
+  return [lsearch -all -inline -not -exact $lines "set_max_transition [format %.4f $::env(ECO_MAX_SLEW)] \[current_design\]"]
+}
+if { [eco_sdc_lines $::env(RESULTS_DIR)/5_route.sdc] ne [eco_sdc_lines $::env(RESULTS_DIR)/5_route.written.sdc] } {
+  error "eco: the timer's constraints differ from 5_route.sdc"
+}
+puts "eco: the timer's constraints match 5_route.sdc"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
