@@ -220,6 +220,54 @@ Findings
      - The tile's own bench is its design bench, with a workload run for
        power.
      - The tile's mutant check, 28 of 30.
+   * - R24
+     - The top's flow and sign-off read tile views written by
+       ``write_timing_model`` as it stands: their clock-to-output tables were
+       up to 0.32 ns short, and their setup and hold constraints carried no
+       derate but the SDC driver's delay. Against flat timing, the top's
+       reading of the tile edges was up to 0.185 ns kind (run r03).
+     - serious
+     - One writer (``flow/handoff/view.sh``) makes the views that the top
+       reads and the hand-off gives, from sign-off's extraction, one corner
+       a session, constraints with the tile's derates and without the
+       driver's delay, and reads each back before the top uses it. The LEF
+       carries the pins' antenna areas.
+     - ``make tile-abstract`` read-back and the flat timing check's edge
+       agreement (run r04).
+   * - R25
+     - The tiles' registers clocked 0.25 to 0.32 ns after the top's own on
+       average at the slow corner (flat, run r03). The placement estimate
+       that balanced the tree reads the top's register tree slower than
+       sign-off's extraction, and the tiles' corridor branches about as
+       extracted.
+     - moderate
+     - The ECO round puts the buffer or delay cell at each trunk head that
+       brings the top's registers closest to the tiles' mean arrival from
+       the views, at both corners, with sign-off's parasitics.
+     - Flat clock check, mean arrivals and skew (run r04).
+   * - R26
+     - The strict antenna deck read a ratio of 601 at the hold delay cell on
+       ``bc_in_word[37]`` in tiles 1 to 3: the cell was put between the pin
+       and the logic after the pin's diode, which the legalizer had moved 69
+       um away (run r03).
+     - moderate
+     - Each diode stands beside a gate of the input net, and the net is held
+       from later repair, so hold cells go behind the input buffer.
+     - ``make check-antenna-strict`` on the top's GDS (run r04).
+   * - R27
+     - The west lock-up latches drove tile 0's scan inputs with 0.53 ns
+       edges, where the tile's view assumes a buffer's edge, and the top's
+       sign-off read those paths 0.14 ns kinder than flat timing.
+     - minor
+     - A buffer behind each latch, kept from later repair.
+     - The flat timing check's edge agreement (run r04).
+   * - R28
+     - The ECO round's database carried a copied SDC, because write_sdc had
+       once failed there.
+     - minor
+     - The round writes the timer's constraints and requires them to match
+       the copy.
+     - The ECO round of run r04.
 
 Status
 ------

@@ -11,7 +11,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   lassign [$inst getLocation] x y
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[[$inst findITerm Q] getNet] getName]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name lockup_buffer_[incr lockup_buffers]
-  set_dont_touch [get_cells lockup_buffer_$lockup_buffers]
+
+  # The buffer takes the latch's hierarchy and a number in its name, so it is found as the latch's new load.
+  set loads [lsearch -all -inline -not [lmap iterm [[[$inst findITerm Q] getNet] getITerms] {
+    expr {[$iterm getInst] == $inst ? "" : [$iterm getInst]}}] {}]
+  if { [llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]] } {
+    error "place: no buffer behind [$inst getName]"
+  }
+  [lindex $loads 0] setDoNotTouch 1
 }
 if { $lockup_buffers != 4 } {
   error "place: $lockup_buffers west lock-up latches found, 4 expected"
