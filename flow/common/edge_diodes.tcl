@@ -25,11 +25,32 @@ if { [llength $edge_tiles] == 0 } {
   # pin itself was legalized 69 um away in the crowded pin band, and the hold repair at global route then put a delay
   # cell between them, on wiring that reached Metal4: the stricter deck read a ratio of 601 at that cell's input in
   # the top's GDS (run r03). Held unchanged, the net keeps its gate beside its diode; later repair buffers behind it.
+  set ::edge_input_buffers 0
   foreach bterm [$edge_block getBTerms] {
     set net [$bterm getNet]
     if { [$bterm getIoType] ne "INPUT" || ![edge_signal $net] } {
       continue
     }
+
+    # A scan input reaches its first flop's SCD directly, since the chains are stitched after the ports were
+    # buffered. It gets its buffer here, beside the pin, as the held net would keep it from the hold repair that
+    # used to put a delay cell there.
+    set bare {}
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && ![regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]] } {
+        lappend bare [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    if { [llength $bare] } {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set core [$edge_block getCoreArea]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1440)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 3780)}]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $bare \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name edge_input_buffer_[incr ::edge_input_buffers]
+    }
+
     foreach load [$net getITerms] {
       if { ![$load isInputSignal] } {
         continue
@@ -59,6 +80,9 @@ if { [llength $edge_tiles] == 0 } {
   }
 }
 puts "edge diodes: $::edge_diodes placed"
+if { [info exists ::edge_input_buffers] } {
+  puts "edge input buffers: $::edge_input_buffers inserted"
+}
 
 detailed_placement
 global_connect
