@@ -420,7 +420,31 @@ if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] != 0 } {
   error "eco: antenna violations remain after three rounds"
 }
 filler_placement $::env(FILL_CELLS)
+
+# SUPPLY PINS
+# global_connect leaves out cells held with dont_touch, such as the buffers behind the west lock-up latches
+# (place.tcl), whose supply pins then stayed on no net (run r06). The hold is lifted while it runs.
+set held [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? $inst : ""} }] {}]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+      puts "eco: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      incr unconnected
+    }
+  }
+}
+if { $unconnected } {
+  error "eco: $unconnected supply pins on no net"
+}
+puts "eco: [llength $held] held cells, every supply pin connected"
 check_placement -verbose
 
 # CONSTRAINTS
