@@ -233,7 +233,7 @@ Findings
        driver's delay, and reads each back before the top uses it. The LEF
        carries the pins' antenna areas.
      - ``make tile-abstract`` read-back and the flat timing check's edge
-       agreement (run r04).
+       agreement (run r06).
    * - R25
      - The tiles' registers clocked 0.25 to 0.32 ns after the top's own on
        average at the slow corner (flat, run r03). The placement estimate
@@ -244,7 +244,7 @@ Findings
      - The ECO round puts the buffer or delay cell at each trunk head that
        brings the top's registers closest to the tiles' mean arrival from
        the views, at both corners, with sign-off's parasitics.
-     - Flat clock check, mean arrivals and skew (run r04).
+     - Flat clock check, mean arrivals and skew (run r06).
    * - R26
      - The strict antenna deck read a ratio of 601 at the hold delay cell on
        ``bc_in_word[37]`` in tiles 1 to 3: the cell was put between the pin
@@ -253,21 +253,21 @@ Findings
      - moderate
      - Each diode stands beside a gate of the input net, and the net is held
        from later repair, so hold cells go behind the input buffer.
-     - ``make check-antenna-strict`` on the top's GDS (run r04).
+     - ``make check-antenna-strict`` on the top's GDS (run r06).
    * - R27
      - The west lock-up latches drove tile 0's scan inputs with 0.53 ns
        edges, where the tile's view assumes a buffer's edge, and the top's
        sign-off read those paths 0.14 ns kinder than flat timing.
      - minor
      - A buffer behind each latch, kept from later repair.
-     - The flat timing check's edge agreement (run r04).
+     - The flat timing check's edge agreement (run r06).
    * - R28
      - The ECO round's database carried a copied SDC, because write_sdc had
        once failed there.
      - minor
      - The round writes the timer's constraints and requires them to match
-       the copy.
-     - The ECO round of run r04.
+       the copy, and checks that every supply pin is on a net.
+     - The ECO round of run r06.
 
 Status
 ------
@@ -283,9 +283,9 @@ Status
   scan shift passes through every chain, and shift-mode hold is part of the
   top's sign-off slack check at every corner (run r03).
 * R12: the budgets are stated, and the routed top's port registers lie
-  within 0.086 ns of the mean arrival at the slow corner (limit 0.5 ns, run
-  r03). The flat skew across the top and the tiles is 0.614 ns at the slow
-  corner and 0.248 ns at the fast one (limit 0.7 ns, run r03).
+  within 0.128 ns of the mean arrival at the slow corner (limit 0.5 ns, run
+  r06). The flat skew across the top and the tiles is 0.411 ns at the slow
+  corner and 0.165 ns at the fast one (limit 0.7 ns, run r06).
 * R15: sign-off setup +0.084 ns after the ECO round, and no scan path from a
   tile reaches the corridor (run r03).
 * R16: flat skew 0.823 ns before (run p12e), 0.689 ns with a clock floor of
@@ -298,10 +298,25 @@ Status
 * R19: the strict deck flags 16 gate shapes, down from 64 places (run
   p10). Six stay over a ratio of 220, at the hold delay cell on
   ``bc_in_word[37]`` of tiles 1 to 3, whose diode was legalized 69 um from
-  the pin, so R19 stays open for them (run r03).
+  the pin (run r03). R26 removed them: none is over 220 in run r06.
 * R20: equiv and rtl pass (runs e14 and r03), and the top's mutants are 30
   of 30 with the scan shift in ``bench:reset``.
 * R21: 34.8% and 43.6% at the start, 45.8% and 56.3% routed (run r03).
 * R22: run r03 is one ``make signoff`` from a clean checkout.
 * R23: the tile's mutants are 28 of 30 with its own bench as design bench;
   the two survivors reach no output, and their reasons are in the README.
+* R24: the tile's three views read back within 0.0043 ns before the top
+  used them, and the top's reading of every tile edge agrees with flat
+  timing within 0.025 ns (limit 0.04 ns), against up to 0.185 ns with
+  release 1.0's views (runs r03 and r06).
+* R25: the tiles' mean register arrival lies 0.05 to 0.13 ns after the
+  top's flip-flops at the slow corner and 0.03 to 0.06 ns at the fast one,
+  from 0.25 to 0.32 and 0.10 to 0.13 ns; flat skew 0.411 / 0.165 ns, from
+  0.614 / 0.248 ns (runs r03 and r06).
+* R26: no gate shape over a ratio of 220 (10 flagged up to 220), from six
+  at 601 (runs r03 and r06).
+* R27: the west edge of tile 0 agrees within 0.009 ns for setup; it read
+  0.138 ns kind without the buffers and 0.087 ns with two of four (runs
+  r03, r04 and r06).
+* R28: the ECO round's written constraints match its SDC, and every supply
+  pin is connected (run r06).

@@ -12,7 +12,7 @@ interface document, and the formats in the specification.
 
 These notes are for the engineer who places the block in the chip. The
 figures name the run that made them. The databases of both levels are those
-of run r03, the ``make signoff`` run of release 1.0, in which both levels
+of run r06, the ``make signoff`` run of release 1.1, in which both levels
 are signed off. Section Open items lists the known weaknesses.
 
 Pins
@@ -51,20 +51,22 @@ own registers (tiles and SRAMs left out), in the functional mode.
 =============  ==============  ==============  ==============
 Level          Slow            Typical         Fast
 =============  ==============  ==============  ==============
-``vtx_top``    2.175 ns        1.386 ns        0.948 ns
-``vtx_tile``   1.493 ns        0.957 ns        0.656 ns
+``vtx_top``    2.323 ns        1.481 ns        1.010 ns
+``vtx_tile``   1.496 ns        0.959 ns        0.657 ns
 =============  ==============  ==============  ==============
 
-Both rows are from the sign-off of run r03. The shift mode gives the same
-figures to the picosecond.
+Both rows are from the sign-off of run r06. The shift mode gives the same
+figures to the picosecond. The block's row is 0.15 ns later at the slow
+corner than in release 1.0 (2.175 ns), because the ECO round now delays the
+block's own tree to the tiles' mean register arrival.
 
-* The block's port registers clock within 0.086 ns of that mean at every
-  corner (sign-off, run r03), inside the 2% of the period that the port
+* The block's port registers clock within 0.128 ns of that mean at every
+  corner (sign-off, run r06), inside the 2% of the period that the port
   budgets assume.
 * Across every register of the block and the tiles, flat, the skew is
-  0.614 ns at the slow corner and 0.248 ns at the fast corner (limit
-  0.7 ns), and the latest register clocks 2.713 ns after the pin at the slow
-  corner (run r03, the project's flat clock check).
+  0.411 ns at the slow corner and 0.165 ns at the fast corner (limit
+  0.7 ns), and the latest register clocks 2.673 ns after the pin at the slow
+  corner (run r06, the project's flat clock check).
 * The Liberty views carry the tree inside their setup, hold and
   clock-to-output arcs, which count from the clk_core pin. The chip's tree
   must reach the block's clk_core pin earlier than the registers of the
@@ -72,7 +74,7 @@ figures to the picosecond.
 * The clock tree arcs of the block's views (``min_clock_tree_path`` and
   ``max_clock_tree_path``) give the earliest and latest latency to the
   block's own registers, for a tree builder that balances a macro by them.
-  The tiles' registers are not among them, and they clock up to 2.713 ns
+  The tiles' registers are not among them, and they clock up to 2.673 ns
   after the pin (above).
 * In the shift mode the clock runs at 40 ns (25 MHz).
 
@@ -83,7 +85,7 @@ The port budgets are those of the interface document (Port timing). The SDC
 views restate them counted from the clock edge at the clk_core pin at each
 corner, by adding the clock arrival at the register from which the budgets
 count. For example, at the slow corner a ``cl_data`` bit of the functional
-mode may arrive up to 5.611 ns after the clock edge at clk_core.
+mode may arrive up to 5.339 ns after the clock edge at clk_core (run r06).
 
 Reset
 -----
@@ -127,7 +129,7 @@ whole chain            2,479, 2,480, 2,480, 2,481 flip-flops and
 =====================  ==========================================
 
 The project's scan shift check shifted 128 to 130 bits through each chain,
-all of them right after the chain's length in shift cycles (run r03).
+all of them right after the chain's length in shift cycles (run r06).
 
 * Shift with ``scan_en`` high, ``test_mode`` high and ``rst_n`` high, at
   clk_core of at most 25 MHz (the shift mode of the SDC).
@@ -153,11 +155,11 @@ the TopMetal2 straps.
 =====================================  ======================  ==========
 Figure                                 Value                   Run
 =====================================  ======================  ==========
-static IR drop of the block, VDD/VSS   0.29% / 0.27%           r03
-static IR drop of a tile               0.46%                   r03
-power of the block, workload run       140.5 mW                r03
-current of the block at 1.20 V         117.1 mA                r03
-power of one tile, workload run        26.9 mW                 r03
+static IR drop of the block, VDD/VSS   0.28% / 0.27%           r06
+static IR drop of a tile               0.46%                   r06
+power of the block, workload run       140.5 mW                r06
+current of the block at 1.20 V         117.1 mA                r06
+power of one tile, workload run        26.9 mW                 r06
 =====================================  ======================  ==========
 
 The power is sign-off's figure at the typical corner (1.20 V, 25 C) on the
@@ -203,6 +205,8 @@ File in ``build/handoff/LEVEL``    Contents
                                    the pins' antenna areas
 ``LEVEL_MODE_CORNER.lib``          the timing view of one mode (func, shift) at
                                    one corner (slow, typical, fast)
+``vtx_tile_all_CORNER.lib``        the tile's view of both modes at one corner,
+                                   as the block's flow and sign-off read it
 ``LEVEL.v``, ``LEVEL.pg.v``        the gate-level netlist, without and with
                                    supply pins, fill cells left out
 ``LEVEL_EXTRACTION.spef``          sign-off's extraction at each corner
@@ -298,25 +302,25 @@ check (``make check-flat-timing``), which times the block twice at every
 tile edge, once flat and once with the tiles' views, and requires the two
 worst slacks to agree within 0.04 ns.
 
-Every view passes (``make handoff`` on the databases of run r03, summary in
-``build/handoff/readback.txt``). The setup,
-hold and clock tree arcs agree to 0.00001 ns. The largest difference of each
-view is that of a clock-to-output arc, read between the table's load
-points.
+Every view passes (``make handoff`` on the databases of run r06, summary in
+``build/handoff/readback.txt``). The setup, hold and clock tree arcs agree
+to 0.00001 ns. The largest difference of each view is that of a
+clock-to-output arc, read between the table's load points.
 
-==========  =============  ==================================
-Level       Corner         Largest difference, func and shift
-==========  =============  ==================================
+==========  =============  ==========================================
+Level       Corner         Largest difference, func, shift and all
+==========  =============  ==========================================
 vtx_tile    slow           0.0043 ns
-vtx_tile    typical        0.0027 ns
-vtx_tile    fast           0.0014 ns
-vtx_top     slow           0.0052 ns
-vtx_top     typical        0.0028 ns
-vtx_top     fast           0.0022 ns
-==========  =============  ==================================
+vtx_tile    typical        0.0028 ns
+vtx_tile    fast           0.0012 ns
+vtx_top     slow           0.0055 ns
+vtx_top     typical        0.0030 ns
+vtx_top     fast           0.0023 ns
+==========  =============  ==========================================
 
-A tile view holds 1,254 arcs in the functional mode and 1,252 in the shift
-mode, and a view of the block 480 in either.
+A tile view holds 1,254 arcs in the functional mode and in the view of both
+modes, and 1,252 in the shift mode, and a view of the block 480 in either
+mode.
 
 The check was seen to fail on views made wrong on purpose, on the databases
 of runs t08 and p12e. A tile view with
@@ -330,19 +334,16 @@ Open items
 ----------
 
 Both levels are signed off (SIGNOFF PASS vtx_tile and SIGNOFF PASS vtx_top,
-run r03), and the project's own checks pass. These weaknesses are known:
+run r06), and the project's own checks pass. These weaknesses are known:
 
-* The tile views that the block's flow and sign-off read
-  (``make tile-abstract``) come straight from ``write_timing_model``. Read
-  back against the tile's functional mode at the slow corner, their
-  clock-to-output arcs are up to 0.32 ns short and their setup and hold arcs
-  up to 0.030 ns off, so the block's sign-off takes the tiles' outputs early.
-  The paths across the tile edges are timed flat, with the tiles' netlists,
-  by the project's flat timing check, which passes with 0.28 ns of setup
-  slack or more (run r03). No port arc of the block's own views passes
-  through a tile.
-* The tiles' registers clock 0.25 to 0.32 ns after the block's own at the
-  slow corner (run r03), within the skew limit.
+* The tile views' setup and hold constraints and clock tree arcs are
+  scalars, measured with the edge of the tile SDC's ``sg13g2_buf_2`` at
+  each input and an ideal edge at the clock pin. The block's reading of
+  every tile edge agrees with flat timing within 0.025 ns (run r06), but
+  an input driven much slower than a buffer would read kind.
+* The tiles' registers clock 0.05 to 0.13 ns after the block's own on
+  average at the slow corner (run r06, 0.25 to 0.32 ns in release 1.0),
+  within the skew limit.
 * The LEF gives no metal area for the block's own wires at its pins.
 * Metal density has not been checked, because the block's GDS carries no
   metal fill. The chip's fill covers it.

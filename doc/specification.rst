@@ -684,7 +684,11 @@ and each SRAM a leaf buffer fed from the register tree next to it. Last, every
 group (the branch of each clock gate, each ungated leaf, each SRAM and each
 tile, the tile counted with the clock-pin-to-register latency of its timing
 view) is delayed to the latest group with delay cells. The west lock-up latches
-count with the flip-flops of their leaf. The first such tree
+count with the flip-flops of their leaf. The placement estimate reads the
+top's register tree slower than the extraction does, so after routing the
+ECO round puts a buffer or delay cell at the head of each of the top's
+trunks, which brings the mean arrival of the top's registers to the tiles'
+mean register arrival with sign-off's extraction at both corners. The first such tree
 gave an estimated skew of 0.31 ns at the slow corner and 0.35 ns at the fast
 corner across every register of the top and the tiles, and 3.74 ns of
 insertion (run p05, placement parasitics).

@@ -28,3 +28,6 @@ e14,vtx_top,ECO round on p14 and partial sign-off,-0.017,-0.017,0.064,0,0,,p14_t
 d1,vtx_tile,GDS and full sign-off (input diodes),0.297,0,0.079,0,0,,p14_top_closure_trial.rst
 r02,both,make signoff from a clean checkout of d5a7625 (top failed only on a stale pending row),0.084,0,0.047,0,0,326418,r03_release.rst
 r03,both,make signoff from a clean checkout of 5bfd5f1; release 1.0,0.084,0,0.047,0,0,326418,r03_release.rst
+p15,vtx_top,trial in the working build: tile views from the hand-off writer; top flow and ECO round with trunk shift; strict antenna deck,,,,,,,r06_release.rst
+r04,both,make signoff from a clean checkout of 8034ae2 (tile failed electrical; flat timing failed at tile 0's west edge),0.088,0,0.040,0,0,326543,r06_release.rst
+r06,both,make signoff from a clean checkout of ec43ceb then of 0ee4e8c on its build; release 1.1,0.067,0,0.057,0,0,326734,r06_release.rst
