@@ -243,8 +243,9 @@ static IR drop, tile / top                  0.46% / 0.29%    0.46% / 0.28%
 ==========================================  ===============  ===============
 
 The flat timing rows are those of the project's check, whose sessions read
-sign-off's extraction of each corner since this release (the flow's own
-extraction before). The tile's worst setup path is now the pair index's
+sign-off's extraction of each corner since this release. Its 1.0 column was
+measured with the new check on run r03's databases; r03's own check, which
+read the flow's extraction, gave +0.282 ns of setup. The tile's worst setup path is now the pair index's
 fanout tree into the cluster file's read multiplexers
 (``u_lanes/pair_i[2]`` to ``u_geometry/read_out_of_time``, with 2.2 ns of
 ``sg13g2_buf_1`` and ``sg13g2_buf_2`` fanout buffers), a path inside the
