@@ -4,18 +4,22 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CHECK_STAGE ?= 6_final
-# The routed top is the ECO round's (variant eco); earlier stages are those of the base flow.
-CHECK_TOP_RESULTS = build/flow/top/results/ihp-sg13g2/vtx_top/$(if $(filter 6_final,$(CHECK_STAGE)),eco,base)
+# The routed top is release 1.2's ECO (variant match, designs/vtx_top_match.json); CHECK_TOP_VARIANT=eco
+# CHECK_DESIGN=design.json CHECK_TOP_SIGNOFF=vtx_top checks release 1.1's. Earlier stages are those of the base flow.
+CHECK_TOP_VARIANT ?= match
+CHECK_DESIGN ?= designs/vtx_top_match.json
+CHECK_TOP_SIGNOFF ?= vtx_top_match
+CHECK_TOP_RESULTS = build/flow/top/results/ihp-sg13g2/vtx_top/$(if $(filter 6_final,$(CHECK_STAGE)),$(CHECK_TOP_VARIANT),base)
 CHECK_TILE_RESULTS = build/flow/tile/results/ihp-sg13g2/vtx_tile/base
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).odb
 CHECK_TILE_ODB ?= $(CHECK_TILE_RESULTS)/$(CHECK_STAGE).odb
 CHECK_TILE_FLOORPLAN ?= $(CHECK_TILE_RESULTS)/2_floorplan.odb
-CHECK_TOP_START ?= $(CHECK_TOP_RESULTS)/3_3_place_gp.odb
+CHECK_TOP_START ?= build/flow/top/results/ihp-sg13g2/vtx_top/base/3_3_place_gp.odb
 CHECK_TOP_GDS ?= $(CHECK_TOP_RESULTS)/6_final.gds
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/1_2_yosys.v
 CHECK_BUILD ?= build/checks
 CHECK_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-CHECK_TOP_IR ?= build/signoff/vtx_top/ir
+CHECK_TOP_IR ?= build/signoff/$(CHECK_TOP_SIGNOFF)/ir
 CHECK_TILE_IR ?= build/signoff/vtx_tile/ir
 
 # The clock check needs a tree (from 4_cts on); the current density check reads sign-off's IR output of the
@@ -29,10 +33,10 @@ OWN_CHECKS = check-reset check-reset-netlist check-scan check-layout check-flat-
 
 # RESET
 check-reset:
-	$(PYTHON) checks/reset_sim.py
+	$(PYTHON) checks/reset_sim.py --design $(CHECK_DESIGN)
 
 check-reset-netlist:
-	$(PYTHON) checks/reset_sim.py --netlist $(CHECK_TOP_NETLIST)
+	$(PYTHON) checks/reset_sim.py --design $(CHECK_DESIGN) --netlist $(CHECK_TOP_NETLIST)
 
 # SCAN
 check-scan:
@@ -49,7 +53,7 @@ check-topmetal2-gds:
 # TIMING
 # The routed levels are timed with sign-off's extraction of each corner, as the top's sign-off and the tile's views
 # read them, and the top with the tiles' views is compared with the flat design at every tile edge.
-CHECK_SPEF_ARGS = $(if $(filter 6_final,$(CHECK_STAGE)),--top-spef-dir build/signoff/vtx_top/parasitics \
+CHECK_SPEF_ARGS = $(if $(filter 6_final,$(CHECK_STAGE)),--top-spef-dir build/signoff/$(CHECK_TOP_SIGNOFF)/parasitics \
                     --tile-spef-dir build/signoff/vtx_tile/parasitics)
 check-flat-timing:
 	$(PYTHON) checks/flat_timing.py $(CHECK_TOP_ODB) $(CHECK_TILE_ODB) --build $(CHECK_BUILD)/timing $(CHECK_SPEF_ARGS)

@@ -27,6 +27,8 @@ if { $::env(CHECK_TOP_SPEF) ne "" } {
   report_parasitic_annotation
 }
 
+# With a built tree the SDC counts the port budgets from the clock's arrival at the port registers, as sign-off does.
+set ::clock_tree_built $::env(CHECK_PROPAGATED)
 read_sdc $::env(CHECK_SDC)
 if { $::env(CHECK_PROPAGATED) } {
   set_propagated_clock [all_clocks]

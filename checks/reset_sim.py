@@ -42,6 +42,7 @@ def kit_models(macros):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json", help="design file that names the RTL")
     parser.add_argument("--netlist", type=Path, help="top netlist, with the tile taken from its RTL")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "checks" / "reset")
     args = parser.parse_args()
@@ -49,7 +50,7 @@ def main():
     label = "netlist" if args.netlist else "RTL"
     name = f"reset_sim ({label})"
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     sources = [ROOT / path for path in design["files"]]
     macros = [macro for macro in design["macros"] if macro.startswith("RM_")]
     if args.netlist:

@@ -268,6 +268,106 @@ Findings
      - The round writes the timer's constraints and requires them to match
        the copy, and checks that every supply pin is on a net.
      - The ECO round of run r06.
+   * - R29
+     - Release 1.2's sign-off configuration had no frozen table and no
+       targets, so an ECO that moved or resized existing cells could still
+       pass.
+     - serious
+     - The configuration keeps ports, pins, pin order, outline, placement
+       and the clock tree from release 1.1's final database, with goals on
+       cells added, removed, resized and moved and on nets rerouted.
+     - The frozen check of release 1.2's sign-off.
+   * - R30
+     - The goal of 400 rerouted nets counted only existing nets, while
+       every net of the roughly 2,100 new cells is rerouted too. The cell
+       goal left out the input buffers.
+     - serious
+     - Goals derived from the patch in the specification (Release 1.2 ECO):
+       2,500 cells added and 3,000 nets rerouted.
+     - The frozen figures of release 1.2's sign-off.
+   * - R31
+     - The patched synthesis and the ECO share the flow variant, so an ECO
+       stage that cleared its folder would take release 1.1's netlist as
+       the equivalence reference.
+     - serious
+     - The ECO stage removes only its own stage files, and the reference is
+       the patched synthesis in the same variant.
+     - The equivalence check of release 1.2's sign-off.
+   * - R32
+     - Reset and scan enable taken from the nearest combiner register would
+       put a ninth load on nets at the Liberty fanout limit of 8, and three
+       read data bits that the cone needs already drive eight loads.
+     - serious
+     - Each new register takes the nearest reset and scan enable nets with
+       room. The three full read data nets feed the cone through an
+       inverter that they already drive, and a second inverter.
+     - The fanout check of release 1.2's sign-off at every corner.
+   * - R33
+     - The count added logic behind the pairing comparators, on the path
+       from the result store's read register to the check registers, which
+       had 0.21 ns of setup slack in release 1.1 (run r06), and the copied
+       cone loaded the same drivers.
+     - serious
+     - The three match bits are registered and counted after the check
+       registers. Every cone input is buffered beside its driver, and only
+       the new cells are sized and buffered, with the existing ones held.
+     - Setup and hold of release 1.2's sign-off at every corner.
+   * - R34
+     - A new register stitched ahead of a register on another clock branch
+       would see the skew between branches on its shift path.
+     - moderate
+     - Each new register enters its chain ahead of a register on its own
+       leaf. The chain table in the integration notes gives the new lengths.
+     - The scan shift check and shift-mode hold of release 1.2's sign-off.
+   * - R35
+     - The own checks and the hand-off still read release 1.1's database,
+       netlist and RTL.
+     - moderate
+     - Both take the routed top's variant and sign-off as settings, with
+       release 1.2 as the default.
+     - The own checks on release 1.2's top (the scan check prints the new
+       chain lengths).
+   * - R36
+     - The bench compares whole decision words with cases whose bits 6:5
+       are zero, and it already has the twelve runs that sign-off allows.
+     - moderate
+     - The patched model writes release 1.2's cases under names of their
+       own, and the new cases ride in existing runs.
+     - Release 1.2's bench, coverage and mutants.
+   * - R37
+     - A filler pattern among the frozen exceptions matches no change,
+       since the check does not compare physical cells, and fails.
+     - moderate
+     - The exceptions name only the two tie cells and the new registers.
+     - The frozen check of release 1.2's sign-off.
+   * - R38
+     - The new registers would drive dec_data bits 6 and 5 directly, while
+       every other bit leaves through a buffer beside its pin.
+     - minor
+     - Each of the two bits gets a buffer beside its pin, with the scan
+       path taken from the register's side.
+     - Slew, load and output hold of release 1.2's sign-off, and the
+       hand-off read-back.
+   * - R39
+     - The integration notes and the hand-off views give release 1.1's
+       chain lengths and treat bits 6:5 as constants.
+     - minor
+     - Views, pin tables and notes are made from release 1.2's top.
+     - ``make handoff`` and its read-back.
+   * - R40
+     - The field's text left open how a truncated four-cluster event, one
+       announced above 16, and a tolerance write between events count.
+     - minor
+     - The count follows the accepted count and the registers in force for
+       the event, and is at least 1 exactly when ``pairing_pass`` is set.
+     - Release 1.2's cases for those events.
+   * - R41
+     - The top's flow configuration was edited to read the patched RTL,
+       which release 1.1's build must not depend on.
+     - minor
+     - The edit was taken back. The ECO's synthesis gets its sources on the
+       make command line.
+     - Release 1.1's top rebuilt by ``make signoff`` alongside release 1.2.
 
 Status
 ------

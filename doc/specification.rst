@@ -357,6 +357,10 @@ match when both are below 0xFFFE and \|va - vb\| <= vertex_tolerance.
 * The cluster count is the accepted count in every check. For any other
   count, ``window_pass`` and ``pairing_pass`` are 0,
   ``pairing`` is 3 and ``vertex`` is 0xFFFF.
+* ``match_count`` is the number of the pairings 0, 1 and 2 whose results
+  match, 0 to 3, for a four-cluster event, and 0 for every other count. Like
+  ``pairing``, it follows the accepted count and the registers in force for
+  the event, and it is at least 1 exactly when ``pairing_pass`` is set.
 * ``energy_pass`` tells whether the event energy sum is at least
   ``event_threshold``.
 
@@ -383,8 +387,13 @@ Bits       Field                Content
 12         orphan               cluster words with no open event were dropped
 11:7       lost                 events discarded since the previous recorded
                                 event, saturating at 31
-6:0        zero
+6:5        match_count          matching pairings of a four-cluster event
+4:0        zero
 =========  ===================  ==============================================
+
+``match_count`` first appears in release 1.2. In releases 1.0 and 1.1 bits
+6:5 read zero, as bits 4:0 still do. The trigger decision unit uses the field
+to reject four-cluster events whose pairing is ambiguous.
 
 Reset
 -----
@@ -695,3 +704,94 @@ insertion (run p05, placement parasitics).
 
 The SRAMs' A_DLY pins are tied to 1 and their BIST ports are tied inactive, so
 the memories are tested through the functional path only.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds ``match_count`` to the decision word as a functional ECO on
+release 1.1's routed top. The tile and the rest of the top keep their layout,
+and release 1.1 stays buildable from the same repository.
+
+Change
+~~~~~~
+
+The combiner gets two new registers. ``check_match`` holds the three match
+signals of a four-cluster event in the check stage, beside ``check_pairing``,
+from the same comparators that choose the pairing. ``decision_match_count``
+loads their count with the decision word, behind the same clock gate, and
+drives ``dec_data`` bits 6:5. The count is formed after the check registers,
+because the path from the result store's read register through the pairing
+comparators to the check registers is among the top's slowest (0.21 ns of
+setup slack at the slow corner in release 1.1, run r06), and the check to
+decision path has time to spare. No port, cycle count or budget changes. The RTL, testbench and model
+of release 1.1 stay as they are, and the change is kept as patches that the
+build applies to a copy (``eco/``).
+
+Netlist patch
+~~~~~~~~~~~~~
+
+No tool computes a functional patch, and the layout has no spare cells, so
+the ECO adds new cells on every layer:
+
+* The patched RTL is synthesized by the top's own flow in a variant of its
+  own. Its netlist is the reference for the equivalence check.
+* Registers that the patched netlist has and release 1.1's synthesized
+  netlist lacks are new. The fan-in cone of each is traced back in the
+  patched netlist to registers, macros and ports, which keep their names in
+  both netlists. The cone's gates (1,964 for the pairing comparators, which
+  therefore exist twice, and the count) are copied into release 1.1's final
+  database.
+* Each of the cone's 115 inputs gets one buffer beside its driver, which takes
+  every load of the cone. The comparators' inputs lie on the top's slowest
+  paths, which then see one more pin and no long wire. Three read data bits
+  already drive eight loads, the Liberty fanout limit, and their cone takes
+  the output of an inverter that they drive, through an inverter.
+* The five new flip-flops are scan flip-flops (sg13g2_sdfrbpq_1). Each takes
+  its clock from the nearest leaf of its own clock with fewer than eight
+  sinks (the free-running leaves of the check registers, or the decision
+  gate's leaves), and its reset and scan enable from the nearest nets of the
+  combiner's registers with room. It enters the scan chain ahead of a
+  register on its own leaf, so the shift path sees no skew between branches.
+* The tie cells that held bits 6 and 5 low are removed. Each of the two bits
+  leaves through a new buffer beside its pin, as the other bits of the
+  decision word do.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Every existing cell and net is held. The new cells are placed by the global
+placer alone, with every other cell locked and the core outside the east end,
+between the result SRAMs, blocked, and are then legalized. From start
+positions at the mean of their connections, the legalizer alone pushed cells
+up to 200 um apart, and the comparators missed setup by 6 ns on 40 to 90 fF
+nets. The new cells are then sized and buffered for slew, load and setup
+with the placement estimate, with every existing cell and net held by
+dont_touch, and legalized again. Only nets whose pins changed lose their
+wires. The router then completes them incrementally, antenna violations are
+repaired with diodes and another detailed route, filler cells are placed
+again and every supply pin is connected.
+
+Targets
+~~~~~~~
+
+The ECO is judged by sign-off's frozen checks against release 1.1's final
+database: ports, pin shapes and order, outline, the placement of every cell
+and the clock tree. The two removed tie cells and the five new flip-flops on
+the tree are the stated exceptions. The targets below come from the
+synthesized patch. The share of existing nets that the router reroutes was
+guessed at first (about 390, for a goal of 3,000) and is taken from trial run
+m01, in which it was 730.
+
+================  ======  ====================================================
+Figure            Goal    Derivation
+================  ======  ====================================================
+cells_added       2,500   2,086 cells of the patch (1,964 gates, 5 flip-flops,
+                          115 input and 2 output buffers), with 20% for repair
+                          and hold buffers (antenna diodes are not counted)
+cells_removed     2       the tie cells of bits 6 and 5
+cells_resized     0       every existing cell is held
+cells_moved       0       every existing cell is held
+nets_rerouted     3,300   one new net for each added cell (2,500), and the
+                          existing nets that gain or lose pins or that the
+                          router rips up beside them, 730 in trial run m01
+================  ======  ====================================================

@@ -39,7 +39,8 @@ match-mutants: eco-sources
 # The units are those of flow/top/config.mk, with the patched combiner.
 MATCH_UNITS = vtx_pkg vtx_clock_gate vtx_scan_lockup vtx_reset_sync vtx_sram_256x48 vtx_sram_256x64 vtx_intake \
               vtx_cluster_store vtx_scheduler vtx_record_fifo vtx_result_packer vtx_result_store vtx_combiner vtx_top
-MATCH_ORFS = $(TOP_ORFS) FLOW_VARIANT=match \
+MATCH_VARIANT ?= match
+MATCH_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(MATCH_VARIANT) \
   VERILOG_FILES="$(foreach unit,$(MATCH_UNITS),$(if $(filter vtx_combiner,$(unit)),$(CURDIR)/$(ECO_COPY)/rtl,$(CURDIR)/rtl)/$(unit).sv)"
 
 .PHONY: match-synth
@@ -50,9 +51,10 @@ match-synth: eco-sources $(TOP_SRAM_LIBS)
 # ECO
 # Release 1.1's routed top (variant eco) with the patch, in the variant match. Sign-off reads it with
 # signoff/vtx_top_match.toml.
-MATCH_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtx_top/match
+MATCH_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtx_top/$(MATCH_VARIANT)
 MATCH_START = $(TOP_WORK)/results/ihp-sg13g2/vtx_top/eco
-MATCH_SETUP_MARGIN ?= 0.15
+MATCH_SETUP_MARGIN ?= 0.3
+MATCH_ROUTE_SETUP_MARGIN ?= 0.2
 MATCH_HOLD_MARGIN ?= 0.05
 
 .PHONY: match-eco
@@ -65,5 +67,13 @@ match-eco: match-synth
 	  $(TOP_WORK)/results/ihp-sg13g2/vtx_top/base/1_synth.odb $(MATCH_RESULTS)/0_start.odb \
 	  $(MATCH_RESULTS)/match_patch.tcl
 	$(MATCH_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/match/eco.tcl MATCH_SETUP_MARGIN=$(MATCH_SETUP_MARGIN) \
-	  MATCH_HOLD_MARGIN=$(MATCH_HOLD_MARGIN)
+	  MATCH_ROUTE_SETUP_MARGIN=$(MATCH_ROUTE_SETUP_MARGIN) MATCH_HOLD_MARGIN=$(MATCH_HOLD_MARGIN)
 	$(MATCH_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# East end of the ECO'd top with the ECO's cells highlighted
+.PHONY: match-picture
+
+match-picture:
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(MATCH_RESULTS)/6_final.odb IMAGE_CELLS=$(MATCH_RESULTS)/match_added.txt \
+	  IMAGE_PREFIX=$(TOP_WORK)/reports/ihp-sg13g2/vtx_top/$(MATCH_VARIANT)/6_final \
+	  openroad -gui -no_splash -exit flow/match/picture.tcl
