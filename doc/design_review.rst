@@ -282,8 +282,8 @@ Findings
        every net of the roughly 2,100 new cells is rerouted too. The cell
        goal left out the input buffers.
      - serious
-     - Goals derived from the patch in the specification (Release 1.2 ECO):
-       2,500 cells added and 3,000 nets rerouted.
+     - Goals derived from the patch in the specification (Release 1.2 ECO),
+       new nets included.
      - The frozen figures of release 1.2's sign-off.
    * - R31
      - The patched synthesis and the ECO share the flow variant, so an ECO
@@ -309,8 +309,12 @@ Findings
        cone loaded the same drivers.
      - serious
      - The three match bits are registered and counted after the check
-       registers. Every cone input is buffered beside its driver, and only
-       the new cells are sized and buffered, with the existing ones held.
+       registers. The cone is taken from the database wherever a net of the
+       same values exists, so the comparators are not copied (copied, they
+       slowed the existing paths to -0.03 ns by coupling and missed by up to
+       1.2 ns themselves, runs m01 and m03). Every input of the copied gates
+       is buffered beside its driver, and only the new cells are sized and
+       buffered, with the existing ones held.
      - Setup and hold of release 1.2's sign-off at every corner.
    * - R34
      - A new register stitched ahead of a register on another clock branch

@@ -123,13 +123,16 @@ Segment of one chain   Length (chains 0 to 3)
 west end               254, 255, 255, 255 flip-flops, then a
                        lock-up latch
 each tile              465 flip-flops, then a lock-up latch
-east end               365, 365, 365, 366 flip-flops
-whole chain            2,479, 2,480, 2,480, 2,481 flip-flops and
+east end               365, 365, 368, 368 flip-flops
+whole chain            2,479, 2,480, 2,483, 2,483 flip-flops and
                        5 lock-up latches
 =====================  ==========================================
 
-The project's scan shift check shifted 128 to 130 bits through each chain,
-all of them right after the chain's length in shift cycles (run r06).
+Release 1.2's ECO put its five new flip-flops into chains 2 (three) and 3
+(two), each ahead of a register on its own clock leaf. In releases 1.0 and
+1.1 the east end held 365, 365, 365 and 366 flip-flops. The project's scan
+shift check shifted 128 to 132 bits through each chain of release 1.2's top,
+all of them right after the chain's length in shift cycles (run m01).
 
 * Shift with ``scan_en`` high, ``test_mode`` high and ``rst_n`` high, at
   clk_core of at most 25 MHz (the shift mode of the SDC).

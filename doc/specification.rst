@@ -738,14 +738,20 @@ the ECO adds new cells on every layer:
 * Registers that the patched netlist has and release 1.1's synthesized
   netlist lacks are new. The fan-in cone of each is traced back in the
   patched netlist to registers, macros and ports, which keep their names in
-  both netlists. The cone's gates (1,964 for the pairing comparators, which
-  therefore exist twice, and the count) are copied into release 1.1's final
-  database.
-* Each of the cone's 115 inputs gets one buffer beside its driver, which takes
-  every load of the cone. The comparators' inputs lie on the top's slowest
-  paths, which then see one more pin and no long wire. Three read data bits
-  already drive eight loads, the Liberty fanout limit, and their cone takes
-  the output of an inverter that they drive, through an inverter.
+  both netlists.
+* Gate and net names do not match between the netlists, so the cone's nets
+  are compared with the database's by value. Both are simulated from the same
+  register contents over 2,048 vectors, with result words and tolerances
+  drawn near a match so that every comparator output toggles. A cone net
+  whose values equal those of a database net, or their complement, is taken
+  from the database, and a net that is near constant over the vectors is
+  never taken. Of the 1,964 gates of the whole cone, which holds the pairing
+  comparators, 10 are copied. The equivalence check of the sign-off proves
+  the result.
+* Each database net that the copied gates read gets one buffer beside its
+  driver (an inverter where the cone needs the complement), which takes every
+  load of the cone. A database net at the Liberty fanout limit of 8 passes
+  this on to the net of one of its buffers or inverters.
 * The five new flip-flops are scan flip-flops (sg13g2_sdfrbpq_1). Each takes
   its clock from the nearest leaf of its own clock with fewer than eight
   sinks (the free-running leaves of the check registers, or the decision
@@ -755,6 +761,12 @@ the ECO adds new cells on every layer:
 * The tie cells that held bits 6 and 5 low are removed. Each of the two bits
   leaves through a new buffer beside its pin, as the other bits of the
   decision word do.
+
+The first trials copied the whole cone (runs m01 to m03). The second set of
+comparators and their wires slowed the existing comparator paths into
+``check_vertex``, which had 0.21 ns of setup slack in release 1.1, by 5 to
+10% more wire capacitance on every net, and the copies themselves missed
+setup by up to 1.2 ns.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -777,21 +789,22 @@ Targets
 The ECO is judged by sign-off's frozen checks against release 1.1's final
 database: ports, pin shapes and order, outline, the placement of every cell
 and the clock tree. The two removed tie cells and the five new flip-flops on
-the tree are the stated exceptions. The targets below come from the
-synthesized patch. The share of existing nets that the router reroutes was
-guessed at first (about 390, for a goal of 3,000) and is taken from trial run
-m01, in which it was 730.
+the tree are the stated exceptions. The targets below come from the patch as
+the comparison by value cuts it, before the ECO stage was run on it.
 
 ================  ======  ====================================================
 Figure            Goal    Derivation
 ================  ======  ====================================================
-cells_added       2,500   2,086 cells of the patch (1,964 gates, 5 flip-flops,
-                          115 input and 2 output buffers), with 20% for repair
+cells_added       40      24 cells of the patch (10 gates, 5 flip-flops, 7
+                          input and 2 output buffers), with room for repair
                           and hold buffers (antenna diodes are not counted)
 cells_removed     2       the tie cells of bits 6 and 5
 cells_resized     0       every existing cell is held
 cells_moved       0       every existing cell is held
-nets_rerouted     3,300   one new net for each added cell (2,500), and the
-                          existing nets that gain or lose pins or that the
-                          router rips up beside them, 730 in trial run m01
+nets_rerouted     300     about 25 new nets, about 25 existing nets that gain
+                          or lose pins (the patch's 7 inputs, two port nets,
+                          and clock, reset, scan enable and scan nets), and
+                          up to 250 neighbors that the router rips up; beside
+                          the 2,100 cells of the copied cone it ripped up 730
+                          (run m01)
 ================  ======  ====================================================

@@ -65,7 +65,7 @@ match-eco: match-synth
 	cp $(MATCH_START)/6_final.sdc $(MATCH_RESULTS)/5_route.sdc
 	$(OPENROAD) -python -exit -no_splash flow/match/cone.py $(MATCH_RESULTS)/1_synth.odb \
 	  $(TOP_WORK)/results/ihp-sg13g2/vtx_top/base/1_synth.odb $(MATCH_RESULTS)/0_start.odb \
-	  $(MATCH_RESULTS)/match_patch.tcl
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MATCH_RESULTS)/match_patch.tcl
 	$(MATCH_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/match/eco.tcl MATCH_SETUP_MARGIN=$(MATCH_SETUP_MARGIN) \
 	  MATCH_ROUTE_SETUP_MARGIN=$(MATCH_ROUTE_SETUP_MARGIN) MATCH_HOLD_MARGIN=$(MATCH_HOLD_MARGIN)
 	$(MATCH_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -131,7 +131,7 @@ reason = "the tie cells that held dec_data bits 6 and 5 low are dead and removed
 
 [[goal]]
 figure = "cells_added"
-max = 2500
+max = 40
 
 [[goal]]
 figure = "cells_removed"
@@ -147,4 +147,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3300
+max = 300

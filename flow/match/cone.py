@@ -1,4 +1,5 @@
 import math
+import random
 import re
 import sys
 from collections import defaultdict
@@ -14,7 +15,7 @@ NAME_PREFIX = "u_combiner/eco_match_"
 # The patch of release 1.2 for the ECO stage (eco.tcl): the fan-in cones of the registers that the patched netlist
 # has and release 1.1's synthesized netlist lacks, as Tcl data with start positions, clock, reset and scan
 # connections in release 1.1's final database.
-synth_path, base_path, start_path, out_path = sys.argv[1:5]
+synth_path, base_path, start_path, liberty_path, out_path = sys.argv[1:6]
 
 tech = Tech()
 design = Design(tech)
@@ -56,22 +57,20 @@ def sinks(net):
     return sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
 
 
-inverted = set()
-
-
-def roomy(net):
+def roomy(net, inverted, quiet=False):
     if sinks(net) < LEAF_LIMIT:
-        return net
+        return net, inverted
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster().getName()
         if not iterm.isInputSignal() or not master.startswith(("sg13g2_buf", "sg13g2_inv")):
             continue
         follower = iterm.getInst().findITerm("Y" if master.startswith("sg13g2_inv") else "X").getNet()
         if sinks(follower) < LEAF_LIMIT:
-            print(f"cone: {net.getName()} has {sinks(net)} loads, so the cone takes {follower.getName()} ({master})")
-            if master.startswith("sg13g2_inv"):
-                inverted.add(follower.getName())
-            return follower
+            if not quiet:
+                print(f"cone: {net.getName()} has {sinks(net)} loads, so the cone takes {follower.getName()} ({master})")
+            return follower, inverted != master.startswith("sg13g2_inv")
+    if quiet:
+        return None, inverted
     sys.exit(f"cone: {net.getName()} has {sinks(net)} loads and no buffer or inverter with room")
 
 
@@ -94,45 +93,197 @@ if not added:
 print(f"cone: {len(added)} new registers: {', '.join(inst.getName() for inst in added)}")
 
 # CONES
-# Each new register's D input is traced back to registers, macros and ports of the database. A net driven from
-# there keeps its database net; every other net of the cone is new.
+# Each new register's D input is traced back to registers, macros and ports of the database, or to a net that the
+# database already has (cut, below). Such a net keeps its database net, and every other net of the cone is new.
 added_names = {inst.getName() for inst in added}
-cells = {}
-nets = {}          # synthesized net name: ("new",) or ("old", database net name)
-stack = []
-for inst in added:
-    for iterm in inst.getITerms():
-        if iterm.getNet() is not None and iterm.getMTerm().getSigType() not in ("POWER", "GROUND"):
-            if iterm.getMTerm().getName() in ("D", "Q"):
+
+
+def trace(cut):
+    cells = {}
+    nets = {}          # synthesized net name: ("new",) or ("old", database net name, complemented)
+    stack = []
+    for inst in added:
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.getMTerm().getName() in ("D", "Q"):
                 stack.append(iterm.getNet())
-while stack:
-    net = stack.pop()
-    if net.getName() in nets:
-        continue
-    source = driver(net)
-    if source is None:
-        sys.exit(f"cone: net {net.getName()} has no driver")
-    if isinstance(source, odb.dbBTerm):
-        nets[net.getName()] = ("old", block.findBTerm(source.getName()).getNet().getName())
-        continue
-    inst = source.getInst()
-    if inst.getName() in added_names:
+    while stack:
+        net = stack.pop()
+        if net.getName() in nets:
+            continue
+        if net.getName() in cut:
+            nets[net.getName()] = ("old", *cut[net.getName()])
+            continue
+        source = driver(net)
+        if source is None:
+            sys.exit(f"cone: net {net.getName()} has no driver")
+        if isinstance(source, odb.dbBTerm):
+            nets[net.getName()] = ("old", block.findBTerm(source.getName()).getNet().getName(), False)
+            continue
+        inst = source.getInst()
+        if inst.getName() in added_names:
+            nets[net.getName()] = ("new",)
+            continue
+        if is_sequential(inst):
+            old = block.findInst(inst.getName())
+            if old is None:
+                sys.exit(f"cone: {inst.getName()} drives the cone and is not in the database")
+            old_net = old.findITerm(source.getMTerm().getName()).getNet()
+            if old_net is None:
+                sys.exit(f"cone: {inst.getName()}/{source.getMTerm().getName()} is on no net in the database")
+            nets[net.getName()] = ("old", old_net.getName(), False)
+            continue
         nets[net.getName()] = ("new",)
+        cells[inst.getName()] = inst
+        for iterm in inst.getITerms():
+            if iterm.isInputSignal() and iterm.getNet() is not None:
+                stack.append(iterm.getNet())
+    return cells, nets
+
+
+# LOGIC SIGNATURES
+# The database and the cone are simulated together, one bit a vector, from the same register contents. A cone net
+# whose values equal those of a database net, or their complement, is taken from the database, so that only logic
+# that the database lacks is copied. Copied whole, the cone duplicated the pairing comparators (1,964 gates), and
+# their wires slowed the existing comparator paths by coupling (runs m01 to m03). The result words and the
+# tolerance get values near a match, since random words almost never match. A near-constant net is never taken.
+# The sign-off equivalence check proves the patched database against the patched RTL.
+VECTORS = 2048
+MASK = (1 << VECTORS) - 1
+SATURATED = 0xFFFE
+rng = random.Random(12)
+
+
+def liberty_functions(path):
+    functions = {}
+    cell = None
+    pin = None
+    for line in open(path):
+        found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if found:
+            cell = found.group(1)
+            continue
+        found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if found:
+            pin = found.group(1)
+            continue
+        found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if found and cell and pin:
+            text = found.group(1)
+            if re.search(r"IQ|int_|CLK", text):
+                continue
+            expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+            expression = re.sub(r"\b1\b", "MASK", expression)
+            functions.setdefault(cell, {})[pin] = compile(expression, f"{cell}/{pin}", "eval")
+    return functions
+
+
+functions = liberty_functions(liberty_path)
+
+
+def word_bits(values, width):
+    return [sum(((value >> bit) & 1) << vector for vector, value in enumerate(values)) for bit in range(width)]
+
+
+tolerances = [rng.choice([0, rng.randint(0, 64), rng.randint(0, 2000), rng.randint(0, 0xFFFF)])
+              for _ in range(VECTORS)]
+slots = [[rng.randint(0, 0xFFFF) for _ in range(VECTORS)] for _ in range(8)]
+for vector, tolerance in enumerate(tolerances):
+    for pairing in range(3):
+        first = rng.randint(0, SATURATED - 1)
+        second = min(max(first + rng.randint(-2 * tolerance - 3, 2 * tolerance + 3), 0), SATURATED - 1)
+        pair = [first, second]
+        for side in range(2):
+            if rng.random() < 0.08:
+                pair[side] = rng.choice([SATURATED, SATURATED + 1])
+        if rng.random() < 0.5:
+            pair.reverse()
+        slots[pairing][vector], slots[5 - pairing][vector] = pair
+tolerance_bits = word_bits(tolerances, 16)
+data_bits = [bits for slot in slots for bits in word_bits(slot, 16)]
+STIMULUS = [
+    (re.compile(r"u_result_store/read_data\\?\[(\d+)\\?\]\$"), data_bits),
+    (re.compile(r"u_combiner/vertex_tolerance\\?\[(\d+)\\?\]\$"), tolerance_bits),
+]
+
+
+def source_value(inst):
+    for pattern, bits in STIMULUS:
+        found = pattern.match(inst.getName())
+        if found and int(found.group(1)) < len(bits):
+            return bits[int(found.group(1))]
+    return rng.getrandbits(VECTORS)
+
+
+def simulate(design_block, given, cells=None, net_names=None):
+    values = dict(given)
+    sys.setrecursionlimit(100000)
+
+    def value(net):
+        name = net.getName()
+        if name in values:
+            return values[name]
+        source = driver(net)
+        result = None
+        if isinstance(source, odb.dbITerm):
+            inst = source.getInst()
+            master = inst.getMaster().getName()
+            function = functions.get(master, {}).get(source.getMTerm().getName())
+            if function is not None and (cells is None or inst.getName() in cells):
+                pins = {"MASK": MASK}
+                for iterm in inst.getITerms():
+                    if iterm.isInputSignal() and iterm.getNet() is not None:
+                        pins[iterm.getMTerm().getName()] = value(iterm.getNet())
+                result = eval(function, {}, pins) & MASK
+            elif is_sequential(inst):
+                result = source_value(inst)
+        if result is None:
+            result = rng.getrandbits(VECTORS)
+        values[name] = result
+        return result
+
+    for net in design_block.getNets():
+        if net.getSigType() in ("SIGNAL", "CLOCK") and (net_names is None or net.getName() in net_names):
+            value(net)
+    return values
+
+
+old_values = simulate(block, {})
+by_value = defaultdict(list)
+for name, signature in old_values.items():
+    by_value[signature].append(name)
+
+full_cells, full_nets = trace({})
+given = {name: old_values[kind[1]] for name, kind in full_nets.items() if kind[0] == "old"}
+cone_values = simulate(synth, given, cells=set(full_cells), net_names=set(full_nets))
+cut = {}
+for name, kind in full_nets.items():
+    signature = cone_values.get(name)
+    if kind[0] != "new" or signature is None:
         continue
-    if is_sequential(inst):
-        old = block.findInst(inst.getName())
-        if old is None:
-            sys.exit(f"cone: {inst.getName()} drives the cone and is not in the database")
-        old_net = old.findITerm(source.getMTerm().getName()).getNet()
-        if old_net is None:
-            sys.exit(f"cone: {inst.getName()}/{source.getMTerm().getName()} is on no net in the database")
-        nets[net.getName()] = ("old", roomy(old_net).getName())
+    ones = bin(signature).count("1")
+    if ones < VECTORS // 50 or ones > VECTORS - VECTORS // 50:
         continue
-    nets[net.getName()] = ("new",)
-    cells[inst.getName()] = inst
-    for iterm in inst.getITerms():
-        if iterm.isInputSignal() and iterm.getNet() is not None:
-            stack.append(iterm.getNet())
+    for candidates, complemented in ((by_value.get(signature, []), False), (by_value.get(signature ^ MASK, []), True)):
+        usable = [candidate for candidate in candidates if block.findNet(candidate) is not None
+                  and driver(block.findNet(candidate)) is not None
+                  and roomy(block.findNet(candidate), False, quiet=True)[0] is not None]
+        if usable:
+            cut[name] = (sorted(usable, key=lambda one: (sinks(block.findNet(one)) >= LEAF_LIMIT, one))[0],
+                         complemented)
+            break
+new_flop_nets = {iterm.getNet().getName() for inst in added for iterm in inst.getITerms()
+                 if iterm.getNet() is not None and iterm.getMTerm().getName() in ("D", "Q")}
+cut = {name: target for name, target in cut.items() if name not in new_flop_nets}
+cells, nets = trace(cut)
+print(f"cone: {len(full_cells)} gates in the whole cone, {len(cut)} of its nets found in the database, "
+      f"{len(cells)} gates to copy")
+for name, kind in sorted(nets.items()):
+    if kind[0] == "old" and name in cut:
+        print(f"cone: {name} is {'the complement of ' if kind[2] else ''}{kind[1]}")
+for name, kind in list(nets.items()):
+    if kind[0] == "old":
+        tapped, complemented = roomy(block.findNet(kind[1]), kind[2])
+        nets[name] = ("old", tapped.getName(), complemented)
 
 # Outputs of the new registers that reach ports take over the ports' nets, whose tie cells are dead then.
 ports = {}
@@ -378,7 +529,7 @@ with open(out_path, "w") as out:
                   f"{x / dbu:.3f} {y / dbu:.3f} {{{pins}}}\n")
     for index, name in enumerate(sorted(remap)):
         x, y = fixed[remap[name]][0]
-        if nets[name][1] in inverted:
+        if nets[name][2]:
             cell, output = INPUT_INVERTER, "Y"
         else:
             cell, output = INPUT_BUFFER, "X"
