@@ -31,3 +31,8 @@ r03,both,make signoff from a clean checkout of 5bfd5f1; release 1.0,0.084,0,0.04
 p15,vtx_top,trial in the working build: tile views from the hand-off writer; top flow and ECO round with trunk shift; strict antenna deck,,,,,,,r06_release.rst
 r04,both,make signoff from a clean checkout of 8034ae2 (tile failed electrical; flat timing failed at tile 0's west edge),0.088,0,0.040,0,0,326543,r06_release.rst
 r06,both,make signoff from a clean checkout of ec43ceb then of 0ee4e8c on its build; release 1.1,0.067,0,0.057,0,0,326734,r06_release.rst
+r07,both,make signoff from a clean checkout of ad08dfe (release 1.1's flow); reproduces r06,0.067,0,0.057,0,0,326734,m04_match_eco.rst
+m01,vtx_top,release 1.2 ECO trial: whole cone copied (setup -1.207 ns; one load over 300 fF),-1.207,-3.712,0.061,0,0,347750,m04_match_eco.rst
+m02,vtx_top,release 1.2 ECO trial: cone held between the SRAMs; stopped in detailed routing (13183 violations),,,,,,,m04_match_eco.rst
+m03,vtx_top,release 1.2 ECO trial: input buffers held and repair at global route (setup -0.576 ns),-0.576,-0.766,,0,0,,m04_match_eco.rst
+m04,vtx_top,release 1.2 ECO trial: cone cut at nets found in the database; signs off but for the record row,0.067,0,0.057,0,0,327210,m04_match_eco.rst

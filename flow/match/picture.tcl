@@ -13,7 +13,7 @@ set stream [open $::env(IMAGE_CELLS)]
 set names [split [string trim [read $stream]] \n]
 close $stream
 proc pattern { name } {
-  return [string map {\\[ ? \\] ? [ ? ] ? $ ?} $name]
+  return [string map {\\[ * \\] * [ * ] * $ *} $name]
 }
 set count 0
 foreach name $names {
@@ -21,13 +21,17 @@ foreach name $names {
     error "picture: $name is not in the database"
   }
   set added($name) 1
-  incr count [select -type Inst -name [pattern $name] -highlight 0]
+  if { [select -type Inst -name [pattern $name] -highlight 0] } {
+    incr count
+  }
 }
 set combiner 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [string match u_combiner/* $name] && ![info exists added($name)] } {
-    incr combiner [select -type Inst -name [pattern $name] -highlight 3]
+    if { [select -type Inst -name [pattern $name] -highlight 3] } {
+      incr combiner
+    }
   }
 }
 puts "picture: [llength $names] cells of the ECO, $count highlighted, and $combiner other cells of the combiner"
