@@ -15,6 +15,16 @@ figures name the run that made them. The databases of both levels are those
 of run r06, the ``make signoff`` run of release 1.1, in which both levels
 are signed off. Section Open items lists the known weaknesses.
 
+Release 1.2 adds ``match_count`` to the decision word (bits 6:5, see the
+specification, Decision word) by a functional ECO on release 1.1's routed
+block: 24 cells added and the two tie cells of bits 6 and 5 removed, with
+the pins, the outline, the place of every other cell and the clock tree
+unchanged (run m04, which signs off but for its record row). Bits 6 and 5
+now leave through buffers like the other bits, so the chip must take the
+views and netlist of release 1.2. The scan chains and the figures below that
+the ECO changes give both releases. Release 1.2 has not yet had its own
+``make signoff`` release run.
+
 Pins
 ----
 
@@ -159,8 +169,10 @@ the TopMetal2 straps.
 Figure                                 Value                   Run
 =====================================  ======================  ==========
 static IR drop of the block, VDD/VSS   0.28% / 0.27%           r06
+static IR drop of the block, 1.2       0.28%                   m04
 static IR drop of a tile               0.46%                   r06
 power of the block, workload run       140.5 mW                r06
+power of the block, 1.2                140.6 mW                m04
 current of the block at 1.20 V         117.1 mA                r06
 power of one tile, workload run        26.9 mW                 r06
 =====================================  ======================  ==========

@@ -66,7 +66,9 @@ Decision output
 ``dec_valid`` is high for exactly one cycle for each recorded event, in stream
 order. Consecutive cycles may each carry a decision word. The trigger decision
 unit takes the word at every rising edge at which ``dec_valid`` is high and
-cannot hold the block back.
+cannot hold the block back. From release 1.2 on, bits 6:5 of the word carry
+``match_count``, the number of matching pairings of a four-cluster event
+(specification, Decision word). They read zero in releases 1.0 and 1.1.
 
 Configuration registers
 -----------------------
