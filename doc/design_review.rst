@@ -428,22 +428,22 @@ Status
   pin is connected (run r06).
 * R29, R30 and R37: the frozen check passes with its two exceptions, and
   the figures meet their goals: 24 cells added, 2 removed, none resized or
-  moved, 62 nets rerouted (run m04).
-* R31: equivalence with the patched synthesis passes (run m04).
-* R32: the fanout and capacitance checks pass at every corner (run m04).
+  moved, 62 nets rerouted (runs m04 and r08).
+* R31: equivalence with the patched synthesis passes (runs m04 and r08).
+* R32: the fanout and capacitance checks pass at every corner (runs m04 and r08).
 * R33: setup +0.067 ns (the same path as in release 1.1), the new
   registers +1.014 ns, the existing comparator paths +0.202 ns, from
-  +0.215 ns (run m04). With the whole cone copied they read -1.207 ns
+  +0.215 ns (runs m04 and r08). With the whole cone copied they read -1.207 ns
   (run m01) and -0.576 ns (run m03).
 * R34: the scan shift check passes through chains of 2,479, 2,480, 2,483
-  and 2,483 flip-flops, and shift-mode hold is +0.057 ns (run m04).
-* R35: the own checks pass on release 1.2's top (run m04).
+  and 2,483 flip-flops, and shift-mode hold is +0.057 ns (runs m04 and r08).
+* R35: the own checks pass on release 1.2's top (runs m04 and r08).
 * R36 and R40: release 1.2's bench, coverage (100% of lines and branches)
   and mutants (30 of 30, 20 of 20) pass, with the new cases in
   ``match_pairs``.
-* R38: output hold and slew of bits 6 and 5 pass (run m04). Their views are
-  read back in the release run.
-* R39: the integration notes give release 1.2's chain lengths; the views and
-  pin tables follow from the release run.
-* R41: release 1.1's top is rebuilt unchanged beside release 1.2's (run
-  r07 reproduces run r06).
+* R38: output hold and slew of bits 6 and 5 pass, and their arcs in the
+  block's views read back (runs m04 and r08).
+* R39: the integration notes, views and pin tables are release 1.2's, and
+  every view reads back within 0.0055 ns (run r08).
+* R41: release 1.1's top is rebuilt unchanged beside release 1.2's (runs
+  r07 and r08 reproduce run r06).

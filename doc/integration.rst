@@ -11,19 +11,19 @@ supply pair, VDD and VSS. The ports and their protocols are given in the
 interface document, and the formats in the specification.
 
 These notes are for the engineer who places the block in the chip. The
-figures name the run that made them. The databases of both levels are those
-of run r06, the ``make signoff`` run of release 1.1, in which both levels
-are signed off. Section Open items lists the known weaknesses.
+figures name the run that made them. The databases are those of run r08,
+the ``make signoff`` run of release 1.2, in which the tile and the block
+are signed off. Figures of run r06 (release 1.1) still hold where release
+1.2 repeats them exactly, and the tile and the block's base layout are the
+same in both runs. Section Open items lists the known weaknesses.
 
 Release 1.2 adds ``match_count`` to the decision word (bits 6:5, see the
 specification, Decision word) by a functional ECO on release 1.1's routed
 block: 24 cells added and the two tie cells of bits 6 and 5 removed, with
 the pins, the outline, the place of every other cell and the clock tree
-unchanged (run m04, which signs off but for its record row). Bits 6 and 5
-now leave through buffers like the other bits, so the chip must take the
-views and netlist of release 1.2. The scan chains and the figures below that
-the ECO changes give both releases. Release 1.2 has not yet had its own
-``make signoff`` release run.
+unchanged. Bits 6 and 5 now leave through buffers like the other bits, and
+the block's views have clock-to-output arcs for them, so the chip must take
+the views and netlist of release 1.2.
 
 Pins
 ----
@@ -142,7 +142,8 @@ Release 1.2's ECO put its five new flip-flops into chains 2 (three) and 3
 (two), each ahead of a register on its own clock leaf. In releases 1.0 and
 1.1 the east end held 365, 365, 365 and 366 flip-flops. The project's scan
 shift check shifted 128 to 132 bits through each chain of release 1.2's top,
-all of them right after the chain's length in shift cycles (run m01).
+all of them right after the chain's length in shift cycles (runs m01 and
+r08).
 
 * Shift with ``scan_en`` high, ``test_mode`` high and ``rst_n`` high, at
   clk_core of at most 25 MHz (the shift mode of the SDC).
@@ -169,10 +170,10 @@ the TopMetal2 straps.
 Figure                                 Value                   Run
 =====================================  ======================  ==========
 static IR drop of the block, VDD/VSS   0.28% / 0.27%           r06
-static IR drop of the block, 1.2       0.28%                   m04
+static IR drop of the block, 1.2       0.28%                   r08
 static IR drop of a tile               0.46%                   r06
 power of the block, workload run       140.5 mW                r06
-power of the block, 1.2                140.6 mW                m04
+power of the block, 1.2                140.6 mW                r08
 current of the block at 1.20 V         117.1 mA                r06
 power of one tile, workload run        26.9 mW                 r06
 =====================================  ======================  ==========
@@ -317,7 +318,7 @@ check (``make check-flat-timing``), which times the block twice at every
 tile edge, once flat and once with the tiles' views, and requires the two
 worst slacks to agree within 0.04 ns.
 
-Every view passes (``make handoff`` on the databases of run r06, summary in
+Every view passes (``make handoff`` on the databases of run r08, summary in
 ``build/handoff/readback.txt``). The setup, hold and clock tree arcs agree
 to 0.00001 ns. The largest difference of each view is that of a
 clock-to-output arc, read between the table's load points.
@@ -334,8 +335,8 @@ vtx_top     fast           0.0023 ns
 ==========  =============  ==========================================
 
 A tile view holds 1,254 arcs in the functional mode and in the view of both
-modes, and 1,252 in the shift mode, and a view of the block 480 in either
-mode.
+modes, and 1,252 in the shift mode, and a view of the block 488 in either
+mode (480 in release 1.1, whose bits 6 and 5 of ``dec_data`` were constant).
 
 The check was seen to fail on views made wrong on purpose, on the databases
 of runs t08 and p12e. A tile view with
@@ -348,8 +349,9 @@ arcs, and a view cut off after 600 lines failed as unreadable. The view as
 Open items
 ----------
 
-Both levels are signed off (SIGNOFF PASS vtx_tile and SIGNOFF PASS vtx_top,
-run r06), and the project's own checks pass. These weaknesses are known:
+Both levels are signed off (SIGNOFF PASS vtx_tile and SIGNOFF PASS
+vtx_top_match, run r08, and vtx_top for release 1.1), and the project's own
+checks pass on the block of release 1.2. These weaknesses are known:
 
 * The tile views' setup and hold constraints and clock tree arcs are
   scalars, measured with the edge of the tile SDC's ``sg13g2_buf_2`` at

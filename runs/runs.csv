@@ -36,3 +36,4 @@ m01,vtx_top,release 1.2 ECO trial: whole cone copied (setup -1.207 ns; one load 
 m02,vtx_top,release 1.2 ECO trial: cone held between the SRAMs; stopped in detailed routing (13183 violations),,,,,,,m04_match_eco.rst
 m03,vtx_top,release 1.2 ECO trial: input buffers held and repair at global route (setup -0.576 ns),-0.576,-0.766,,0,0,,m04_match_eco.rst
 m04,vtx_top,release 1.2 ECO trial: cone cut at nets found in the database; signs off but for the record row,0.067,0,0.057,0,0,327210,m04_match_eco.rst
+r08,all,make signoff from a clean checkout of 8b3d3e7; release 1.2 (tile, release 1.1 top, ECO top),0.067,0,0.057,0,0,327209,r08_release.rst

@@ -27,3 +27,19 @@ vtx_top,setup_slack_ns,0.0668
 vtx_top,synth_cells,13974
 vtx_top,timed_endpoints,14481
 vtx_top,wire_length_um,1.51458e+06
+vtx_top_match,bench_decision_latency_cycles,72
+vtx_top_match,bench_event_interval_cycles,35
+vtx_top_match,bench_small_event_interval_cycles,4
+vtx_top_match,cell_area_um2,327209
+vtx_top_match,core_area_um2,3.24483e+06
+vtx_top_match,die_area_um2,3.40021e+06
+vtx_top_match,excepted_endpoints,6
+vtx_top_match,exceptions,9
+vtx_top_match,hold_slack_ns,0.057462
+vtx_top_match,max_delays_ns,7.27
+vtx_top_match,period_ns,7.27
+vtx_top_match,power_mw,140.557
+vtx_top_match,setup_slack_ns,0.0668
+vtx_top_match,synth_cells,13951
+vtx_top_match,timed_endpoints,14510
+vtx_top_match,wire_length_um,1.51822e+06
