@@ -62,8 +62,8 @@ nets_rerouted       300     62
 ==================  ======  ========
 
 The ECO stage took 7 minutes from release 1.1's database to the GDS,
-where the top's flow from synthesis and its ECO round took 47 minutes (both
-from the run's log, with 8 threads).
+where the top's flow from synthesis and its ECO round took 47 minutes (from the
+times of the build's files, with 8 threads).
 
 Before and after
 ----------------
@@ -73,20 +73,22 @@ Sign-off of release 1.1's top and of the ECO'd top, functional mode:
 ==========================  ====================  ====================
 Figure                      release 1.1           release 1.2
 ==========================  ====================  ====================
-setup, slow corner          +0.067 ns                   +0.067 ns
-setup, fast corner          +2.258 ns                  +2.258 ns
-hold, slow corner           +0.088 ns                  +0.088 ns
-hold, fast corner           +0.057 ns                   +0.057 ns
-static IR drop              0.28%                  0.28%
-power, workload             140.52 mW                   140.56 mW
+setup, slow corner          +0.067 ns             +0.067 ns
+setup, fast corner          +2.258 ns             +2.258 ns
+hold, slow corner           +0.088 ns             +0.088 ns
+hold, fast corner           +0.057 ns             +0.057 ns
+static IR drop              0.28%                 0.28%
+power, workload             140.52 mW             140.56 mW
 standard cells              17,906                17,928
-cell area                   326,734 um2                   327,209 um2
+cell area                   326,734 um2           327,209 um2
 ==========================  ====================  ====================
 
 The worst path through the new logic at the slow corner runs from
 ``vertex_tolerance[3]`` through the existing pairing comparators to
-``check_match[2]`` with +1.014 ns of setup slack; the tightest hold into a
-new register at the fast corner is +0.216 ns (``check_decide`` into ``decision_match_count[1]``), and +0.182 ns on the scan input of ``check_match[2]`` in the shift mode.
+``check_match[2]`` with +1.014 ns of setup slack. The tightest hold into a
+new register at the fast corner is +0.216 ns, from ``check_decide`` into
+``decision_match_count[1]``, and +0.182 ns on the scan input of
+``check_match[2]`` in the shift mode.
 
 Flat timing at the tile edges
 -----------------------------
