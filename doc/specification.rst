@@ -758,6 +758,9 @@ the ECO adds new cells on every layer:
   gate's leaves), and its reset and scan enable from the nearest nets of the
   combiner's registers with room. It enters the scan chain ahead of a
   register on its own leaf, so the shift path sees no skew between branches.
+  Chain 2 takes three of them and chain 3 two, so the chains hold 2,479,
+  2,480, 2,483 and 2,483 flip-flops, each with its 5 lock-up latches. The
+  integration notes give the segment lengths.
 * The tie cells that held bits 6 and 5 low are removed. Each of the two bits
   leaves through a new buffer beside its pin, as the other bits of the
   decision word do.
