@@ -30,7 +30,6 @@ include flow/tile.mk
 include flow/top.mk
 include checks/checks.mk
 include flow/handoff.mk
-include flow/match.mk
 
 # EARLY SIGN-OFF
 # CI places only the tile. The top is judged on its synthesized netlist there,
@@ -43,7 +42,7 @@ top-early-synth: tile-abstract top-synth
 top-early: top-place
 	$(SIGNOFF) run signoff/vtx_top.toml --early $(TOP_EARLY_INPUT)
 
-ci: test coverage mutants match-test match-coverage match-mutants ci-tile top-early-synth
+ci: test coverage mutants ci-tile top-early-synth
 
 # FULL SIGN-OFF
 # Every level from RTL to GDS, the sign-off of each and the project's own
@@ -53,14 +52,12 @@ ci: test coverage mutants match-test match-coverage match-mutants ci-tile top-ea
 # SIGNOFF_ARGS=--record writes the figures of the run into runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# Release 1.1's top is signed off after the ECO round (flow variant eco), which repairs the routed base with
-# sign-off's own extraction. Release 1.2's top is the functional ECO on it (variant match), which the own checks
-# judge.
-signoff: tile-final tile-abstract top-final top-eco-round match-eco
+# The top is signed off after the ECO round (flow variant eco), which repairs the routed base with sign-off's own
+# extraction.
+signoff: tile-final tile-abstract top-final top-eco-round
 	@failed=""; \
 	$(SIGNOFF) run signoff/vtx_tile.toml $(SIGNOFF_ARGS) || failed="$$failed vtx_tile"; \
 	$(SIGNOFF) run signoff/vtx_top.toml $(SIGNOFF_ARGS) || failed="$$failed vtx_top"; \
-	$(SIGNOFF) run signoff/vtx_top_match.toml $(SIGNOFF_ARGS) || failed="$$failed vtx_top_match"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"

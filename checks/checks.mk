@@ -4,11 +4,10 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CHECK_STAGE ?= 6_final
-# The routed top is release 1.2's ECO (variant match, designs/vtx_top_match.json); CHECK_TOP_VARIANT=eco
-# CHECK_DESIGN=design.json CHECK_TOP_SIGNOFF=vtx_top checks release 1.1's. Earlier stages are those of the base flow.
-CHECK_TOP_VARIANT ?= match
-CHECK_DESIGN ?= designs/vtx_top_match.json
-CHECK_TOP_SIGNOFF ?= vtx_top_match
+# The routed top is the ECO round's (variant eco); earlier stages are those of the base flow.
+CHECK_TOP_VARIANT ?= eco
+CHECK_DESIGN ?= design.json
+CHECK_TOP_SIGNOFF ?= vtx_top
 CHECK_TOP_RESULTS = build/flow/top/results/ihp-sg13g2/vtx_top/$(if $(filter 6_final,$(CHECK_STAGE)),$(CHECK_TOP_VARIANT),base)
 CHECK_TILE_RESULTS = build/flow/tile/results/ihp-sg13g2/vtx_tile/base
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).odb

@@ -13,10 +13,9 @@ HANDOFF_CORNERS ?= slow typical fast
 HANDOFF_ODB_vtx_tile ?= build/flow/tile/results/ihp-sg13g2/vtx_tile/base/6_final.odb
 HANDOFF_GDS_vtx_tile ?= build/flow/tile/results/ihp-sg13g2/vtx_tile/base/6_final.gds
 HANDOFF_SPEF_vtx_tile ?= build/signoff/vtx_tile/parasitics
-# The block is release 1.2's: the ECO'd top (variant match) with its sign-off's extraction. HANDOFF_TOP_VARIANT=eco
-# HANDOFF_TOP_SIGNOFF=vtx_top hands off release 1.1's.
-HANDOFF_TOP_VARIANT ?= match
-HANDOFF_TOP_SIGNOFF ?= vtx_top_match
+# The top after its ECO round (variant eco), with its sign-off's extraction
+HANDOFF_TOP_VARIANT ?= eco
+HANDOFF_TOP_SIGNOFF ?= vtx_top
 HANDOFF_ODB_vtx_top ?= build/flow/top/results/ihp-sg13g2/vtx_top/$(HANDOFF_TOP_VARIANT)/6_final.odb
 HANDOFF_GDS_vtx_top ?= build/flow/top/results/ihp-sg13g2/vtx_top/$(HANDOFF_TOP_VARIANT)/6_final.gds
 HANDOFF_SPEF_vtx_top ?= build/signoff/$(HANDOFF_TOP_SIGNOFF)/parasitics

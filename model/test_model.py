@@ -155,6 +155,74 @@ class Combiner(unittest.TestCase):
         self.assertEqual(decision.word(), 0xABCD_8000_0000_0000 | (120 << 36) | (0x1234 << 20) | 0xEF000)
 
 
+class MatchCount(unittest.TestCase):
+    registers = dict(vtx.REGISTER_RESET)
+
+    # Its results are 1482, 889, 1185, 1243, 932 and 1554, so the pairings differ by 72, 43 and 58.
+    rectangle = [cluster(1000, 0, 0), cluster(1000, 300, 400), cluster(1000, 300, 0), cluster(1100, 0, 400)]
+    point = [cluster(1000, 10, 10)] * 16
+
+    def counted(self, results, tolerance=300):
+        registers = {**self.registers, vtx.VERTEX_TOLERANCE: tolerance}
+        decision = vtx.Decision(event=0, count=4)
+        vtx.pairing_check(decision, results, registers)
+        return decision.match_count, decision.pairing
+
+    def test_counts(self):
+        self.assertEqual(self.counted([100, 5000, 5100, 5401, 5301, 401]), (0, 3))
+        self.assertEqual(self.counted([100, 5000, 5100, 5401, 5301, 400]), (1, 0))
+        self.assertEqual(self.counted([100, 5000, 5100, 5400, 5301, 401]), (1, 2))
+        self.assertEqual(self.counted([100, 5000, 5100, 5400, 5300, 401]), (2, 1))
+        self.assertEqual(self.counted([100, 5000, 5100, 5401, 5300, 400]), (2, 0))
+        self.assertEqual(self.counted([100, 5000, 5100, 5400, 5300, 400]), (3, 0))
+        self.assertEqual(self.counted([7] * 6, 0), (3, 0))
+
+    def test_saturated_and_missing_never_match(self):
+        self.assertEqual(self.counted([0xFFFE, 0xFFFF, 0xFFFE, 0xFFFE, 0xFFFF, 0xFFFE], 0xFFFF), (0, 3))
+        self.assertEqual(self.counted([0xFFFE, 0, 0xFFFD, 0xFFFF, 9, 0xFFFD], 0xFFFF), (1, 1))
+        self.assertEqual(self.counted([0xFFFD, 0xFFF0, 0xFFFE, 0xFFFE, 0xFFF0, 0xFFFD], 300), (2, 0))
+        self.assertEqual(self.counted([0xFFFD, 0xFFFF, 0xFFFE, 0xFFFD, 0xFFFE, 0xFFFE], 0xFFFF), (0, 3))
+
+    def test_counted_with_the_tolerance(self):
+        _, decisions = decisions_for(event_words(1, self.rectangle))
+        self.assertEqual(decisions[0].results, [1482, 889, 1185, 1243, 932, 1554])
+        for tolerance, expected in ((42, 0), (43, 1), (57, 1), (58, 2), (71, 2), (72, 3), (0xFFFF, 3)):
+            words = [vtx.config_word(vtx.VERTEX_TOLERANCE, tolerance)] + event_words(1, self.rectangle)
+            _, decisions = decisions_for(words)
+            self.assertEqual(decisions[0].match_count, expected, tolerance)
+
+    def test_other_counts(self):
+        for count in (0, 1, 2, 3, 5, 6, 8, 16):
+            _, decisions = decisions_for(event_words(1, self.point[:count]))
+            self.assertEqual((decisions[0].count, decisions[0].match_count), (count, 0))
+        _, decisions = decisions_for(event_words(1, self.point[:4]))
+        self.assertEqual((decisions[0].match_count, decisions[0].pairing_pass), (3, 1))
+
+    def test_accepted_count_decides(self):
+        low = cluster(100, 0, 0)
+        words = event_words(1, self.point[:4], announced=6) + event_words(2, self.point[:4] + [low])
+        words += event_words(3, self.point[:3] + [low])
+        words += event_words(4, self.point[:2] + [low] * 16 + self.point[:2])
+        words += event_words(5, self.point[:4] + [low] * 12, announced=25) + [vtx.header_word(6, 0)]
+        words += event_words(7, self.point + self.point[:1])
+        _, decisions = decisions_for(words)
+        summary = [(d.event, d.count, d.truncated, d.overflow, d.match_count) for d in decisions]
+        self.assertEqual(summary, [(1, 4, 1, 0, 3), (2, 4, 0, 0, 3), (3, 3, 0, 0, 0), (4, 4, 0, 1, 3),
+                                   (5, 4, 1, 1, 3), (6, 0, 0, 0, 0), (7, 16, 0, 1, 0)])
+
+    def test_truncated_by_tolerance_write(self):
+        words = event_words(1, self.rectangle, announced=5) + [vtx.config_word(vtx.VERTEX_TOLERANCE, 60)]
+        words += event_words(2, self.rectangle)
+        _, decisions = decisions_for(words)
+        self.assertEqual([(d.truncated, d.match_count) for d in decisions], [(1, 3), (0, 2)])
+
+    def test_decision_word_field(self):
+        decision = vtx.Decision(event=0, count=4, pairing=2, pairing_pass=1, vertex=0, match_count=3)
+        self.assertEqual(decision.word(), (4 << 43) | (1 << 18) | (2 << 16) | 0x60)
+        _, decisions = decisions_for(event_words(0xFFFF, self.rectangle))
+        self.assertEqual(decisions[0].word() & 0x7F, 3 << 5)
+
+
 class EventAssembly(unittest.TestCase):
     def test_two_cluster_event(self):
         pair = [cluster(3000, -900, -1200, 17), cluster(3000, 900, 1200, 23)]

@@ -229,6 +229,7 @@ class Decision:
     truncated: int = 0
     overflow: int = 0
     orphan: int = 0
+    match_count: int = 0
     results: list = field(default_factory=list, repr=False)
 
     # The lost field (bits 11:7) stays zero, because the model has no store
@@ -246,6 +247,7 @@ class Decision:
             | (self.truncated << 14)
             | (self.overflow << 13)
             | (self.orphan << 12)
+            | (self.match_count << 5)
         )
 
 
@@ -255,14 +257,14 @@ def window_check(decision, results, registers):
 
 
 def pairing_check(decision, results, registers):
-    for pairing, (slot_a, slot_b) in enumerate(PAIRINGS):
-        first = results[slot_a]
-        second = results[slot_b]
-        if results_match(first, second, registers):
-            decision.pairing = pairing
-            decision.pairing_pass = 1
-            decision.vertex = (first + second) // 2
-            return
+    matched = [results_match(results[slot_a], results[slot_b], registers) for slot_a, slot_b in PAIRINGS]
+    decision.match_count = sum(matched)
+    if decision.match_count:
+        pairing = matched.index(True)
+        first, second = (results[slot] for slot in PAIRINGS[pairing])
+        decision.pairing = pairing
+        decision.pairing_pass = 1
+        decision.vertex = (first + second) // 2
 
 
 def combine(event, registers):

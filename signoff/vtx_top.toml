@@ -110,8 +110,8 @@ reason = "no input word kind uses bits 61:51 or 47:46 (specification, Input stre
 
 [[allow]]
 what = "constant_output"
-names = ["dec_data[0]", "dec_data[1]", "dec_data[2]", "dec_data[3]", "dec_data[4]", "dec_data[5]", "dec_data[6]"]
-reason = "bits 6:0 of the decision word are zero (specification, Decision word)"
+names = ["dec_data[0]", "dec_data[1]", "dec_data[2]", "dec_data[3]", "dec_data[4]"]
+reason = "bits 4:0 of the decision word are zero (specification, Decision word)"
 
 # RESET
 [[crossing]]
