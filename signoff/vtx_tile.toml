@@ -46,6 +46,11 @@ load_ff = 10
 [power]
 workload = "test=tile_workload"
 
+# Release 1.3's power goal (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 24.2
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -120,3 +120,9 @@ from = ["rst_n"]
 to = ["u_reset_sync.chain"]
 modes = ["func"]
 reason = "the block's reset is asserted asynchronously and released through the two-stage synchronizer"
+
+# POWER
+# Release 1.3's power goal for the block, four tiles and the SRAMs included (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 126.5
