@@ -26,6 +26,7 @@ if { [llength $edge_tiles] == 0 } {
   # cell between them, on wiring that reached Metal4: the stricter deck read a ratio of 601 at that cell's input in
   # the top's GDS (run r03). Held unchanged, the net keeps its gate beside its diode; later repair buffers behind it.
   set ::edge_input_buffers 0
+  set ::edge_held_nets {}
   foreach bterm [$edge_block getBTerms] {
     set net [$bterm getNet]
     if { [$bterm getIoType] ne "INPUT" || ![edge_signal $net] } {
@@ -59,6 +60,17 @@ if { [llength $edge_tiles] == 0 } {
       edge_diode $net $x $y
     }
     $net setDoNotTouch 1
+    lappend ::edge_held_nets $net
+  }
+
+  # The flow's antenna repair stops on a held net (ODB-0373) where it would add a diode or a jumper, which leave the
+  # net's gates and buffers as they are. The held nets are released just before it.
+  rename repair_antennas repair_antennas_on_held_nets
+  proc repair_antennas { args } {
+    foreach net $::edge_held_nets {
+      $net setDoNotTouch 0
+    }
+    repair_antennas_on_held_nets {*}$args
   }
 } else {
   # Top: one diode beside each cell input that a tile output drives

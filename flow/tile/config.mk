@@ -39,8 +39,12 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/global_connect.tcl
 # The tree is built without its default non-default rule. Double spacing on the upper levels of the 38 trees left
 # a third of the last routing markers on those nets, in the cluster file where 16 gated trees cross the read
 # multiplexers. CTS_ARGS replaces the common flags, so they are repeated here.
+# Without a buffer list the builder made every level of sg13g2_buf_16, 8.9 of the tile's 26.9 mW (run r08). With
+# buf_8 as its largest buffer it builds a buf_8 tree at 5.4 mW (run w01). Trees of buf_4 cost 0.27 ns of setup slack
+# and doubled the skew (run w02).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none \
+                  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8
 export POST_CTS_TCL = $(TILE_DIR)/post_cts.tcl
 
 # ROUTING

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common clock_buffers.tcl]
+
 # SCAN OUTPUT BUFFERS
 # The chains are stitched after buffer_ports, so each scan_out port is left on the Q of its chain's last flop,
 # and that net also feeds logic. Each port gets its own buffer beside the east edge, as the other outputs have.
