@@ -58,8 +58,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 # The tree is built without its default non-default rule. With double spacing on the trunks of the gated trees,
 # the detailed router kept Metal2 spacing markers beside the intake's and the record FIFO's entry clocks for many
 # iterations. CTS_ARGS replaces the common flags, so they are repeated here.
+# Without a buffer list the builder made every level of sg13g2_buf_16 (6.7 of the top's own 20.7 mW, run r08). The
+# list makes it build the tile's tree of sg13g2_buf_8 here too.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none \
+                  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_macros.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_balance.tcl
 
