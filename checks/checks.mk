@@ -28,7 +28,7 @@ OWN_CHECKS = check-reset check-reset-netlist check-scan check-layout check-flat-
              $(if $(filter 6_final,$(CHECK_STAGE)),check-topmetal2-gds check-current-density)
 
 .PHONY: own-checks check-reset check-reset-netlist check-scan check-layout check-topmetal2-gds check-flat-timing \
-        check-flat-clock check-current-density check-antenna-strict
+        check-flat-clock check-current-density check-antenna-strict power-report
 
 # RESET
 check-reset:
@@ -81,6 +81,18 @@ check-antenna-strict:
 check-current-density:
 	$(PYTHON) checks/current_density.py --lef $(CHECK_TECH_LEF) --build $(CHECK_BUILD)/current_density \
 	  --level vtx_tile $(CHECK_TILE_IR) $(CHECK_TILE_ODB) --level vtx_top $(CHECK_TOP_IR) $(CHECK_TOP_ODB)
+
+# POWER
+# Sign-off's power figure of each level by group, unit and clock gate, and the block's power with the clock running
+# and no input words after reset, at the same corner. Neither has a limit; each fails where it cannot account for
+# what it reads.
+power-report:
+	$(PYTHON) checks/power_breakdown.py --level vtx_tile build/signoff/vtx_tile --out $(CHECK_BUILD)/power/vtx_tile
+	$(PYTHON) checks/power_breakdown.py --level vtx_top build/signoff/$(CHECK_TOP_SIGNOFF) \
+	  --tile-report build/signoff/vtx_tile/report.json --out $(CHECK_BUILD)/power/vtx_top
+	$(PYTHON) checks/idle_power.py --top-odb $(CHECK_TOP_ODB) --tile-odb $(CHECK_TILE_ODB) \
+	  --top-spef build/signoff/$(CHECK_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  --tile-spef build/signoff/vtx_tile/parasitics/typ_1p20V_25C.spef --build $(CHECK_BUILD)/power/idle --threads 4
 
 # ALL
 # Every check runs even after one fails, so that one run gives the whole list.
