@@ -7,7 +7,9 @@ operation, limits, errors and mode changes, and the budgets of area, timing,
 clock and power. Each finding below was shown by a failing case. The table
 keeps the case, its severity, the fix and the test or run that covers it.
 Findings R29 to R41 come from a review of the release 1.2 ECO plan, made
-before the ECO was written by a reader who had no part in it.
+before the ECO was written by a reader who had no part in it, and findings
+R42 to R47 from a review of the release 1.3 power plan by another such
+reader, before any change of the flow or the RTL was made.
 Runs named like ``bench:pairs`` are runs of the top-level testbench, and the
 assertions named sit in the RTL and fire in every run.
 
@@ -374,6 +376,61 @@ Findings
      - The edit was taken back. The ECO's synthesis gets its sources on the
        make command line.
      - Release 1.1's top rebuilt by ``make signoff`` alongside release 1.2.
+   * - R42
+     - The shared decoder for the cluster file's read indices synthesized to
+       780 to 1,650 um2 more cell area. The tile's outline is sized from that
+       area at 58% with 111 um2 of room, so the die would grow to 461.28 x
+       1,009.26 um, over the tile's die-area goal, and the tile row would no
+       longer fit the top's outline.
+     - serious
+     - The decoder is not made. The specification (Power) gives the figures.
+     - The tile's die stays 458.40 x 1,009.26 um, and its die-area goal
+       passes in the release run.
+   * - R43
+     - A buffer list given to the tree builder as ``CTS_BUF_LIST`` is
+       dropped without a message, because ``CTS_ARGS`` replaces every other
+       flag, and the tree is built of sg13g2_buf_16 as before.
+     - moderate
+     - The list and the root buffer stand in ``CTS_ARGS`` at both levels,
+       and the flow stops after the tree when one of the builder's buffers
+       is not among them (``flow/common/clock_buffers.tcl``).
+     - The check fails on release 1.2's tree and on ``CTS_ARGS`` without a
+       list, and passes in runs w01 and w04.
+   * - R44
+     - The planned list builds a tree of sg13g2_buf_8, not of sg13g2_buf_4
+       leaves, and the switching of the clock pins and wires does not fall
+       with the buffers' size, so the tree saves about 40% of its power and
+       not two thirds.
+     - moderate
+     - The saving is restated from the measured tile. A tree of buf_4 was
+       built as well and not taken (R45).
+     - Tile power 23.25 mW with the buf_8 tree (run w01) and 22.54 mW with
+       buf_4 (run w02), against 24.2 mW.
+   * - R45
+     - The clock edge that binds is sign-off's limit of 150 ps at the clock
+       pins at the typical corner, not the cells' 2.5 ns. A tree of buf_2
+       reads 239 ps before routing and trees of buf_4 about 130 ps.
+     - moderate
+     - The tree of buf_8 is kept, and the buf_4 tree is rejected for its
+       edges, its skew and its setup slack.
+     - Sign-off's clock slew at the tile, 86.5 ps with buf_8 (run w01) and
+       119 ps with buf_4 (run w02), and at the top.
+   * - R46
+     - The block's goal derivation counts the top's trunk buffers and tile
+       branch heads, whose cells the flow sets (sg13g2_buf_16 and buf_8),
+       as part of the saving, and its sum then leaves no margin.
+     - minor
+     - The derivation counts the tiles' measured saving and leaves those
+       cells out of the top's.
+     - The block's sign-off power against 126.5 mW.
+   * - R47
+     - With slower tree edges the tile's port registers move further from
+       the mean register arrival than the port budgets allow for.
+     - minor
+     - The tile's port budgets are judged by its sign-off, and every tile
+       edge by the flat timing check.
+     - The tile's sign-off timing with its port budgets (run w01) and the
+       flat timing check in the release run.
 
 Status
 ------
@@ -420,7 +477,9 @@ Status
   from 0.25 to 0.32 and 0.10 to 0.13 ns; flat skew 0.411 / 0.165 ns, from
   0.614 / 0.248 ns (runs r03 and r06).
 * R26: no gate shape over a ratio of 220 (10 flagged up to 220), from six
-  at 601 (runs r03 and r06).
+  at 601 (runs r03 and r06). In run r09 six gates are at 238 again, because
+  the diode of ``bc_in_word[28]`` was legalized 49 um from its gate; the
+  README lists it as open.
 * R27: the west edge of tile 0 agrees within 0.009 ns for setup; it read
   0.138 ns kind without the buffers and 0.087 ns with two of four (runs
   r03, r04 and r06).
@@ -447,3 +506,15 @@ Status
   every view reads back within 0.0055 ns (run r08).
 * R41: release 1.1's top is rebuilt unchanged beside release 1.2's (runs
   r07 and r08 reproduce run r06).
+* R42: the tile's die is 458.40 x 1,009.26 um and its die-area goal passes
+  (run r09). The decoder's synthesis gave 459.84 x 1,009.26 um.
+* R43: the clock buffer check failed on release 1.2's tree and on
+  ``CTS_ARGS`` without a list, and passed at both levels in run r09 (565
+  tree buffers in the tile, 738 in the top).
+* R44: the tile is at 23.25 mW with the buf_8 tree (runs w01 and r09) and
+  was at 22.54 mW with buf_4 (run w02); the goal is 24.2 mW.
+* R45: sign-off's clock slew is 86.5 ps at the tile and 56.8 ps at the top
+  (limit 150 ps, run r09), against 119 ps for the buf_4 tree (run w02).
+* R46: the block is at 123.37 mW against its goal of 126.5 mW (run r09).
+* R47: the tile's port registers lie within 0.167 ns of the mean, and
+  every tile edge has at least 0.21 ns of slack flat (run r09).

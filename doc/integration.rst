@@ -11,19 +11,16 @@ supply pair, VDD and VSS. The ports and their protocols are given in the
 interface document, and the formats in the specification.
 
 These notes are for the engineer who places the block in the chip. The
-figures name the run that made them. The databases are those of run r08,
-the ``make signoff`` run of release 1.2, in which the tile and the block
-are signed off. Figures of run r06 (release 1.1) still hold where release
-1.2 repeats them exactly, and the tile and the block's base layout are the
-same in both runs. Section Open items lists the known weaknesses.
+figures name the run that made them. The databases are those of run r09,
+the ``make signoff`` run of release 1.3, in which the tile and the block
+are signed off. Section Open items lists the known weaknesses.
 
-Release 1.2 adds ``match_count`` to the decision word (bits 6:5, see the
-specification, Decision word) by a functional ECO on release 1.1's routed
-block: 24 cells added and the two tie cells of bits 6 and 5 removed, with
-the pins, the outline, the place of every other cell and the clock tree
-unchanged. Bits 6 and 5 now leave through buffers like the other bits, and
-the block's views have clock-to-output arcs for them, so the chip must take
-the views and netlist of release 1.2.
+Release 1.3 rebuilds both levels with smaller clock tree buffers, which
+lowers the block's power on the workload from 140.6 to 123.4 mW. The
+outline, the pins and the port budgets are those of release 1.2, and so is
+the function, with ``match_count`` in bits 6:5 of the decision word (see
+the specification, Decision word). Every layout database, view and netlist
+is new, so the chip must take all of release 1.3's.
 
 Pins
 ----
@@ -61,22 +58,23 @@ own registers (tiles and SRAMs left out), in the functional mode.
 =============  ==============  ==============  ==============
 Level          Slow            Typical         Fast
 =============  ==============  ==============  ==============
-``vtx_top``    2.323 ns        1.481 ns        1.010 ns
-``vtx_tile``   1.496 ns        0.959 ns        0.657 ns
+``vtx_top``    2.410 ns        1.513 ns        1.021 ns
+``vtx_tile``   1.600 ns        0.996 ns        0.662 ns
 =============  ==============  ==============  ==============
 
-Both rows are from the sign-off of run r06. The shift mode gives the same
-figures to the picosecond. The block's row is 0.15 ns later at the slow
-corner than in release 1.0 (2.175 ns), because the ECO round now delays the
-block's own tree to the tiles' mean register arrival.
+Both rows are from the sign-off of run r09. The block's row is 0.09 ns
+later at the slow corner than in release 1.2 (2.323 ns), and the tile's
+0.10 ns (1.496 ns), because the smaller tree buffers give more insertion.
+The ECO round delays the block's own tree to the tiles' mean register
+arrival.
 
-* The block's port registers clock within 0.128 ns of that mean at every
-  corner (sign-off, run r06), inside the 2% of the period that the port
+* The block's port registers clock within 0.078 ns of that mean at every
+  corner (sign-off, run r09), inside the 2% of the period that the port
   budgets assume.
 * Across every register of the block and the tiles, flat, the skew is
-  0.411 ns at the slow corner and 0.165 ns at the fast corner (limit
-  0.7 ns), and the latest register clocks 2.673 ns after the pin at the slow
-  corner (run r06, the project's flat clock check).
+  0.467 ns at the slow corner and 0.191 ns at the fast corner (limit
+  0.7 ns), and the latest register clocks 2.761 ns after the pin at the slow
+  corner (run r09, the project's flat clock check).
 * The Liberty views carry the tree inside their setup, hold and
   clock-to-output arcs, which count from the clk_core pin. The chip's tree
   must reach the block's clk_core pin earlier than the registers of the
@@ -84,7 +82,7 @@ block's own tree to the tiles' mean register arrival.
 * The clock tree arcs of the block's views (``min_clock_tree_path`` and
   ``max_clock_tree_path``) give the earliest and latest latency to the
   block's own registers, for a tree builder that balances a macro by them.
-  The tiles' registers are not among them, and they clock up to 2.673 ns
+  The tiles' registers are not among them, and they clock up to 2.761 ns
   after the pin (above).
 * In the shift mode the clock runs at 40 ns (25 MHz).
 
@@ -95,7 +93,7 @@ The port budgets are those of the interface document (Port timing). The SDC
 views restate them counted from the clock edge at the clk_core pin at each
 corner, by adding the clock arrival at the register from which the budgets
 count. For example, at the slow corner a ``cl_data`` bit of the functional
-mode may arrive up to 5.339 ns after the clock edge at clk_core (run r06).
+mode may arrive up to 5.430 ns after the clock edge at clk_core (run r09).
 
 Reset
 -----
@@ -133,17 +131,16 @@ Segment of one chain   Length (chains 0 to 3)
 west end               254, 255, 255, 255 flip-flops, then a
                        lock-up latch
 each tile              465 flip-flops, then a lock-up latch
-east end               365, 365, 368, 368 flip-flops
-whole chain            2,479, 2,480, 2,483, 2,483 flip-flops and
+east end               366, 366, 367, 367 flip-flops
+whole chain            2,480, 2,481, 2,482, 2,482 flip-flops and
                        5 lock-up latches
 =====================  ==========================================
 
-Release 1.2's ECO put its five new flip-flops into chains 2 (three) and 3
-(two), each ahead of a register on its own clock leaf. In releases 1.0 and
-1.1 the east end held 365, 365, 365 and 366 flip-flops. The project's scan
-shift check shifted 128 to 132 bits through each chain of release 1.2's top,
-all of them right after the chain's length in shift cycles (runs m01 and
-r08).
+The flow stitches the east end's flip-flops, the five of the match count
+among them, into four bands (release 1.2's ECO had added those five to
+chains 2 and 3). The project's scan shift check shifted 128 to 130 bits
+through each chain of release 1.3's block, all of them right after the
+chain's length in shift cycles (run r09).
 
 * Shift with ``scan_en`` high, ``test_mode`` high and ``rst_n`` high, at
   clk_core of at most 25 MHz (the shift mode of the SDC).
@@ -169,18 +166,20 @@ the TopMetal2 straps.
 =====================================  ======================  ==========
 Figure                                 Value                   Run
 =====================================  ======================  ==========
-static IR drop of the block, VDD/VSS   0.28% / 0.27%           r06
-static IR drop of the block, 1.2       0.28%                   r08
-static IR drop of a tile               0.46%                   r06
-power of the block, workload run       140.5 mW                r06
-power of the block, 1.2                140.6 mW                r08
-current of the block at 1.20 V         117.1 mA                r06
-power of one tile, workload run        26.9 mW                 r06
+static IR drop of the block, VDD/VSS   0.25% / 0.22%           r09
+static IR drop of a tile, VDD/VSS      0.34% / 0.29%           r09
+power of the block, workload run       123.4 mW                r09
+current of the block at 1.20 V         102.8 mA                r09
+power of one tile, workload run        23.25 mW                r09
+power of the block idling after reset  20.3 mW                 r09
 =====================================  ======================  ==========
 
 The power is sign-off's figure at the typical corner (1.20 V, 25 C) on the
 testbench's workload run, with each tile counted at its own run's power.
-The current is that power divided by the supply.
+The current is that power divided by the supply. Release 1.2's block took
+140.6 mW (run r08). The idle figure is the block with the clock running and
+no input words after reset, from a simulation of the routed block
+(``make power-report``); the clock network takes most of it.
 
 Keep-outs and routing layers
 ----------------------------
@@ -318,7 +317,7 @@ check (``make check-flat-timing``), which times the block twice at every
 tile edge, once flat and once with the tiles' views, and requires the two
 worst slacks to agree within 0.04 ns.
 
-Every view passes (``make handoff`` on the databases of run r08, summary in
+Every view passes (``make handoff`` on the databases of run r09, summary in
 ``build/handoff/readback.txt``). The setup, hold and clock tree arcs agree
 to 0.00001 ns. The largest difference of each view is that of a
 clock-to-output arc, read between the table's load points.
@@ -326,17 +325,18 @@ clock-to-output arc, read between the table's load points.
 ==========  =============  ==========================================
 Level       Corner         Largest difference, func, shift and all
 ==========  =============  ==========================================
-vtx_tile    slow           0.0043 ns
+vtx_tile    slow           0.0053 ns
 vtx_tile    typical        0.0028 ns
-vtx_tile    fast           0.0012 ns
-vtx_top     slow           0.0055 ns
-vtx_top     typical        0.0030 ns
-vtx_top     fast           0.0023 ns
+vtx_tile    fast           0.0014 ns
+vtx_top     slow           0.0049 ns
+vtx_top     typical        0.0031 ns
+vtx_top     fast           0.0022 ns
 ==========  =============  ==========================================
 
 A tile view holds 1,254 arcs in the functional mode and in the view of both
 modes, and 1,252 in the shift mode, and a view of the block 488 in either
-mode (480 in release 1.1, whose bits 6 and 5 of ``dec_data`` were constant).
+mode (480 in release 1.1, whose bits 6 and 5 of ``dec_data`` were constant),
+as in release 1.2.
 
 The check was seen to fail on views made wrong on purpose, on the databases
 of runs t08 and p12e. A tile view with
@@ -350,17 +350,24 @@ Open items
 ----------
 
 Both levels are signed off (SIGNOFF PASS vtx_tile and SIGNOFF PASS
-vtx_top_match, run r08, and vtx_top for release 1.1), and the project's own
-checks pass on the block of release 1.2. These weaknesses are known:
+vtx_top, run r09), and the project's own checks pass on the block of
+release 1.3. These weaknesses are known:
 
 * The tile views' setup and hold constraints and clock tree arcs are
   scalars, measured with the edge of the tile SDC's ``sg13g2_buf_2`` at
   each input and an ideal edge at the clock pin. The block's reading of
-  every tile edge agrees with flat timing within 0.025 ns (run r06), but
+  every tile edge agrees with flat timing within 0.023 ns (run r09), but
   an input driven much slower than a buffer would read kind.
-* The tiles' registers clock 0.05 to 0.13 ns after the block's own on
-  average at the slow corner (run r06, 0.25 to 0.32 ns in release 1.0),
-  within the skew limit.
+* The tiles' mean register arrival lies 0.009 ns before to 0.114 ns after
+  the block's own flip-flops at the slow corner (run r09), within the skew
+  limit.
+* The block's power counts each tile at the tile's own workload run, which
+  issues more pairs and passes fewer results than the block's workload
+  gives each tile, so the tiles' share is an estimate.
+* A stricter reading of the kit's antenna deck, which counts a diode only
+  where the gate's own metal reaches it, finds six gates in the tiles at a
+  ratio of 238 (limit 200): the input buffer of ``bc_in_word[28]`` in tiles
+  1 to 3. The kit's deck and the block's sign-off pass (run r09).
 * The LEF gives no metal area for the block's own wires at its pins.
 * Metal density has not been checked, because the block's GDS carries no
   metal fill. The chip's fill covers it.

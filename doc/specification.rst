@@ -393,7 +393,10 @@ Bits       Field                Content
 
 ``match_count`` first appears in release 1.2. In releases 1.0 and 1.1 bits
 6:5 read zero, as bits 4:0 still do. The trigger decision unit uses the field
-to reject four-cluster events whose pairing is ambiguous.
+to reject four-cluster events whose pairing is ambiguous. The combiner holds
+the three match signals beside the pairing in the check stage and counts them
+after the check registers, because the path into the check registers is among
+the top's slowest and the check to decision path has time to spare.
 
 Reset
 -----
@@ -705,109 +708,89 @@ insertion (run p05, placement parasitics).
 The SRAMs' A_DLY pins are tied to 1 and their BIST ports are tied inactive, so
 the memories are tested through the functional path only.
 
-Release 1.2 ECO
----------------
+Power
+-----
 
-Release 1.2 adds ``match_count`` to the decision word as a functional ECO on
-release 1.1's routed top. The tile and the rest of the top keep their layout,
-and release 1.1 stays buildable from the same repository.
+Power is sign-off's figure: the routed netlist with its extraction at the
+typical corner, switched by the workload run of the bench at 137.5 MHz. The
+top counts each tile at the figure of the tile's own workload run, which
+carries tile 0's traffic of the top's workload. Release 1.2 (run r08) gave
+140.6 mW for the block: 4 x 26.9 mW for the tiles, 12.2 mW for the four
+SRAMs and 20.7 mW for the top's own cells. ``make power-report`` breaks
+sign-off's figure of each level down by group, unit and clock gate.
 
-Change
-~~~~~~
+=====================================  ========  ========
+Group (run r08, mW)                    Tile      Top
+=====================================  ========  ========
+clock tree buffers and inverters       9.0       8.9
+clock gates, delay cells, lock-ups     0.2       0.8
+flip-flops, internal                   9.2       6.6
+flip-flops, output switching           0.7       0.5
+logic gates                            5.5       1.7
+data buffers and hold cells            2.3       2.2
+SRAMs                                  none      12.2
+=====================================  ========  ========
 
-The combiner gets two new registers. ``check_match`` holds the three match
-signals of a four-cluster event in the check stage, beside ``check_pairing``,
-from the same comparators that choose the pairing. ``decision_match_count``
-loads their count with the decision word, behind the same clock gate, and
-drives ``dec_data`` bits 6:5. The count is formed after the check registers,
-because the path from the result store's read register through the pairing
-comparators to the check registers is among the top's slowest (0.21 ns of
-setup slack at the slow corner in release 1.1, run r06), and the check to
-decision path has time to spare. No port, cycle count or budget changes. The RTL, testbench and model
-of release 1.1 stay as they are, and the change is kept as patches that the
-build applies to a copy (``eco/``).
+The largest single item at both levels is the clock tree. The tree builder,
+given no buffer list, characterized and used sg13g2_buf_16 alone, for the
+root, every level and the leaves. A leaf drives at most eight flip-flops
+(the Liberty fanout limit). Per output edge a sg13g2_buf_16 takes 0.075 pJ
+of internal energy, a sg13g2_buf_8 0.037 pJ and a sg13g2_buf_4 0.018 pJ, and
+it loads its parent with 17, 8.6 and 3.7 fF. The flip-flops come next, and
+89% of the tile's and 82% of the top's are already behind clock gates. The
+tile's pipeline gates are open 91% of the workload's cycles, because a pair
+is issued in most cycles, so gating leaves little more to save there.
 
-Netlist patch
-~~~~~~~~~~~~~
+Release 1.3 builds the tree at both levels from sg13g2_buf_2, sg13g2_buf_4 and
+sg13g2_buf_8, with a sg13g2_buf_8 root. The builder then uses sg13g2_buf_8 for
+nearly every buffer. On the tile this took the tree's buffers and
+inverters from 9.0 to 5.4 mW and the tile from 26.9 to 23.25 mW, with clock edges of 87 ps at the
+typical corner against sign-off's limit of 150 ps (run w01). A tree of
+sg13g2_buf_4 gave 22.54 mW, but its edges reached 119 ps, its skew inside the
+tile 0.49 ns and its setup slack +0.025 ns (run w02), so it was not taken.
+At the top the same list took the tree's buffers and inverters from 8.9 to
+6.4 mW, and the top's own cells from 20.7 to 18.2 mW (run r09). The trunk
+buffers along the corridor and the heads of the tiles' branches keep the
+cells that the flow sets. The top's balancing needed 339 delay cells
+against 250, because the tile's clock pin to register latency grew from
+1.50 to 1.60 ns at the slow corner. After the tree the top's setup repair
+strung 30 rebuffer cells in a row between the cluster store and the
+scheduler and left that path 0.58 ns short, so such chains are removed after
+the tree's repair and the repair runs again. Release 1.3 (run r09) gives the
+tile 23.25 mW and the block 123.37 mW, of which the top's cells take 18.2,
+the SRAMs 12.2 and the tiles 4 x 23.25 mW.
 
-No tool computes a functional patch, and the layout has no spare cells, so
-the ECO adds new cells on every layer:
+Goals, with sign-off's figure at the typical corner:
 
-* The patched RTL is synthesized by the top's own flow in a variant of its
-  own. Its netlist is the reference for the equivalence check.
-* Registers that the patched netlist has and release 1.1's synthesized
-  netlist lacks are new. The fan-in cone of each is traced back in the
-  patched netlist to registers, macros and ports, which keep their names in
-  both netlists.
-* Gate and net names do not match between the netlists, so the cone's nets
-  are compared with the database's by value. Both are simulated from the same
-  register contents over 2,048 vectors, with result words and tolerances
-  drawn near a match so that every comparator output toggles. A cone net
-  whose values equal those of a database net, or their complement, is taken
-  from the database, and a net that is near constant over the vectors is
-  never taken. Of the 1,964 gates of the whole cone, which holds the pairing
-  comparators, 10 are copied. The equivalence check of the sign-off proves
-  the result.
-* Each database net that the copied gates read gets one buffer beside its
-  driver (an inverter where the cone needs the complement), which takes every
-  load of the cone. A database net at the Liberty fanout limit of 8 passes
-  this on to the net of one of its buffers or inverters.
-* The five new flip-flops are scan flip-flops (sg13g2_sdfrbpq_1). Each takes
-  its clock from the nearest leaf of its own clock with fewer than eight
-  sinks (the free-running leaves of the check registers, or the decision
-  gate's leaves), and its reset and scan enable from the nearest nets of the
-  combiner's registers with room. It enters the scan chain ahead of a
-  register on its own leaf, so the shift path sees no skew between branches.
-  Chain 2 takes three of them and chain 3 two, so the chains hold 2,479,
-  2,480, 2,483 and 2,483 flip-flops, each with its 5 lock-up latches. The
-  integration notes give the segment lengths.
-* The tie cells that held bits 6 and 5 low are removed. Each of the two bits
-  leaves through a new buffer beside its pin, as the other bits of the
-  decision word do.
+=============  =========  ==================================================
+Level          Goal       Derivation
+=============  =========  ==================================================
+tile           24.2 mW    10% below release 1.2's 26.9 mW. A tree of
+                          sg13g2_buf_8 at half the internal energy of the
+                          buf_16 tree saves about 3.5 mW of the 8.9 mW, since
+                          the switching of the clock pins and wires stays.
+block          126.5 mW   10% below release 1.2's 140.6 mW. Four tiles at
+                          3.5 mW less save 14 mW. The top's own tree saves
+                          about 3 mW more, less its trunk and tile branch
+                          buffers, whose cells are set by the flow.
+=============  =========  ==================================================
 
-The first trials copied the whole cone (runs m01 to m03). The second set of
-comparators and their wires slowed the existing comparator paths into
-``check_vertex``, which had 0.21 ns of setup slack in release 1.1, by 5 to
-10% more wire capacitance on every net, and the copies themselves missed
-setup by up to 1.2 ns.
+The cluster file's read multiplexers were looked at as well. Synthesis
+decodes the four index bits separately for every output bit, so the lowest
+index flip-flop drives 736 gate inputs and the highest 92, through buffer
+trees of small cells, which are the tile's worst setup path (2.2 ns of
+buffers in release 1.2, 3.1 ns in run w01). Decoding each index once into
+sixteen entry selects cut each index bit to 6 gate inputs, but added 780 to
+1,650 um2 to the synthesized tile. The tile's outline is sized from that
+area at 58% and has 111 um2 of room before it grows by a column of sites,
+past its die-area goal, so the change was not made.
 
-Placement and routing
-~~~~~~~~~~~~~~~~~~~~~
+Skew, insertion delay, the tiles' clock arcs and the port budgets keep their
+limits. The smaller tree gives slower edges and more insertion delay, which
+the top's balancing takes up with the latency of the tile's timing view.
+The tile's port registers now clock within 0.167 ns of the mean (0.133 ns in
+release 1.2), against the 0.15 ns that the port budgets assume. The budgets'
+sums at the slow corner then read 0.62 ns for the inputs and 0.69 ns for the
+outputs, still inside the 0.7 ns set, and the flat timing check finds every
+tile edge with at least 0.21 ns of slack (run r09).
 
-Every existing cell and net is held. The new cells are placed by the global
-placer alone, with every other cell locked and the core outside the east end,
-between the result SRAMs, blocked, and are then legalized. From start
-positions at the mean of their connections, the legalizer alone pushed cells
-up to 200 um apart, and the comparators missed setup by 6 ns on 40 to 90 fF
-nets. The new cells are then sized and buffered for slew, load and setup
-with the placement estimate, with every existing cell and net held by
-dont_touch, and legalized again. Only nets whose pins changed lose their
-wires. The router then completes them incrementally, antenna violations are
-repaired with diodes and another detailed route, filler cells are placed
-again and every supply pin is connected.
-
-Targets
-~~~~~~~
-
-The ECO is judged by sign-off's frozen checks against release 1.1's final
-database: ports, pin shapes and order, outline, the placement of every cell
-and the clock tree. The two removed tie cells and the five new flip-flops on
-the tree are the stated exceptions. The targets below come from the patch as
-the comparison by value cuts it, before the ECO stage was run on it.
-
-================  ======  ====================================================
-Figure            Goal    Derivation
-================  ======  ====================================================
-cells_added       40      24 cells of the patch (10 gates, 5 flip-flops, 7
-                          input and 2 output buffers), with room for repair
-                          and hold buffers (antenna diodes are not counted)
-cells_removed     2       the tie cells of bits 6 and 5
-cells_resized     0       every existing cell is held
-cells_moved       0       every existing cell is held
-nets_rerouted     300     about 25 new nets, about 25 existing nets that gain
-                          or lose pins (the patch's 7 inputs, two port nets,
-                          and clock, reset, scan enable and scan nets), and
-                          up to 250 neighbors that the router rips up; beside
-                          the 2,100 cells of the copied cone it ripped up 730
-                          (run m01)
-================  ======  ====================================================

@@ -37,3 +37,10 @@ m02,vtx_top,release 1.2 ECO trial: cone held between the SRAMs; stopped in detai
 m03,vtx_top,release 1.2 ECO trial: input buffers held and repair at global route (setup -0.576 ns),-0.576,-0.766,,0,0,,m04_match_eco.rst
 m04,vtx_top,release 1.2 ECO trial: cone cut at nets found in the database; signs off but for the record row,0.067,0,0.057,0,0,327210,m04_match_eco.rst
 r08,all,make signoff from a clean checkout of 8b3d3e7; release 1.2 (tile, release 1.1 top, ECO top),0.067,0,0.057,0,0,327209,r08_release.rst
+w01,vtx_tile,release 1.3 trial: tree of buf_2/4/8 with a buf_8 root on r08's placement; sign-off power 23.253 mW,0.294,0,0.071,0,0,294504,w05_power.rst
+w02,vtx_tile,release 1.3 trial: tree of buf_2/4 with a buf_8 root; 22.543 mW but clock slew 119 ps and skew 0.488 ns,0.025,0,0.068,0,0,,w05_power.rst
+w03,vtx_top,release 1.3 trial: top tree list with release 1.2's tile views; stopped in detailed routing,,,,,,,w05_power.rst
+w04,vtx_top,release 1.3 trial: top tree list with w01's views; rebuffer chain of 30 cells; stopped in detailed routing,,,,,,,w05_power.rst
+w05,vtx_top,release 1.3 trial: rebuffer chains removed after the tree; global route 0.00 ns; stopped in the ECO round,,,,,,,w05_power.rst
+w06,vtx_tile,release 1.3 trial: RECOVER_POWER 100; stopped at global route with STA-0103,,,,,,,w05_power.rst
+r09,all,make signoff from a clean checkout of 0cbc4a5; release 1.3 (tile 23.253 mW; block 123.373 mW),0.213,0,0.059,0,0,311335,r09_release.rst
