@@ -286,8 +286,8 @@ Findings
        every net of the roughly 2,100 new cells is rerouted too. The cell
        goal left out the input buffers.
      - serious
-     - Goals derived from the patch in the specification (Release 1.2 ECO),
-       new nets included.
+     - Goals derived from the patch in release 1.2's specification
+       (Release 1.2 ECO), new nets included.
      - The frozen figures of release 1.2's sign-off.
    * - R31
      - The patched synthesis and the ECO share the flow variant, so an ECO
