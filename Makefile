@@ -5,6 +5,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 8
+# SPEED GRADES
+# One layout is built for 150 MHz and signed off at 150 and at 137.5 MHz. The flow, the views and the project's
+# checks read the SDCs at this period; each sign-off configuration sets its own grade's period.
+export CLK_CORE_PERIOD_NS ?= 6.666
 
 .PHONY: all model test coverage mutants ci top-early-synth top-early signoff clean
 

@@ -1,5 +1,6 @@
 # CLOCK
-create_clock -name clk_core -period 7.27 [get_ports clk_core]
+source [file join [file dirname [file normalize [info script]]] speed_grade.sdc]
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 
 # MODE
 # Functional mode: the scan multiplexers select the functional data.

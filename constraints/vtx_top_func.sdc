@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCK
-create_clock -name clk_core -period 7.27 [get_ports clk_core]
+source [file join [file dirname [file normalize [info script]]] speed_grade.sdc]
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 set_driving_cell -lib_cell sg13g2_buf_8 [get_ports clk_core]
@@ -63,6 +64,6 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # RESET
 # rst_n is asserted asynchronously and released through the synchronizer, so its paths are bounded rather than
 # clocked. One period keeps the assertion within a cycle of every register that it clears directly.
-set_max_delay 7.27 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer takes care of the release, so the asynchronous input has no hold or removal check.
 set_false_path -hold -from [get_ports rst_n]

@@ -15,8 +15,15 @@ export TMPDIR = /tmp
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# SPEED GRADE
+# The layout is built for the faster grade's period, which the Makefile exports; the SDCs read it too.
+ifeq ($(CLK_CORE_PERIOD_NS),)
+$(error CLK_CORE_PERIOD_NS is not set: run the flow from the project's Makefile)
+endif
+
 # SYNTHESIS
-# ABC's area script, which maps for delay.
+# ABC's area script, which maps for delay, aimed at the period.
+export ABC_CLOCK_PERIOD_IN_PS := $(shell awk 'BEGIN { printf "%d", $(CLK_CORE_PERIOD_NS) * 1000 + 0.5 }')
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1

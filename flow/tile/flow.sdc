@@ -1,5 +1,6 @@
 # CLOCK
-create_clock -name clk_core -period 7.27 [get_ports clk_core]
+source [file join [file dirname [file normalize [info script]]] ../../constraints/speed_grade.sdc]
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 
 # MODE
 # The reset reaches the tile through its retiming register, as in the functional mode.

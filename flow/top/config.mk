@@ -12,7 +12,6 @@ TOP_UNITS = vtx_pkg vtx_clock_gate vtx_scan_lockup vtx_reset_sync vtx_sram_256x4
 export VERILOG_FILES = $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
 export SDC_FILE = $(TOP_FLOW_DIR)/flow.sdc
 export FLOW_SDC = $(TOP_FLOW_DIR)/flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 7270
 
 # MACROS
 # The SRAM views are run-time copies made by flow/top.mk, with the read-data capacitance limit mended.

@@ -1,0 +1,19 @@
+include = ["signoff/vtx_tile_150.limits.toml", "signoff/vtx_tile.build.toml"]
+# The tile at the 150 MHz speed grade (6.666 ns). One build serves both grades: signoff/vtx_tile.toml signs off the
+# same layout at the other one, and what the two share is in signoff/vtx_tile.build.toml. The functional SDC takes the
+# grade's period from CLK_CORE_PERIOD_NS (specification, Speed grades).
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vtx_tile_func.sdc"]
+vars = { CLK_CORE_PERIOD_NS = "6.666" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vtx_tile_shift.sdc"]
+
+# POWER
+# The 150 MHz grade's power goal: release 1.3's energy per cycle at 150 MHz (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 26.4
