@@ -1,5 +1,6 @@
 # CLOCK
-source [file join [file dirname [file normalize [info script]]] ../../constraints/speed_grade.sdc]
+# The flow copies this file into its results, so the neighbours are named from the project's root.
+source constraints/speed_grade.sdc
 create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 
 # MODE
