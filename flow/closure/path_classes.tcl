@@ -2,10 +2,12 @@
 # its logic depth, its buffers and its clock skew. Run in openroad:
 #   PC_LEVEL      vtx_tile or vtx_top
 #   PC_ODB        a database: a routed one with PC_SPEF (sign-off's extraction), or a synthesized one (ideal clocks)
-#   PC_SPEF       optional: the slow corner's SPEF; without it the clocks stay ideal and nets have no wire
+#   PC_SPEF       optional: the slow corner's SPEF; without it the clocks stay ideal, nets have no wire and no
+#                 buffer, and each path shows its logic depth and its fanout loads alone
 #   PC_LIBS       the slow corner's Liberty files, the standard cells' first
 #   PC_SDC        the functional SDC, read with CLK_CORE_PERIOD_NS from the environment
 #   PC_OUT        the table to write (tab-separated)
+#   PC_WINDOW     optional: the endpoints read are those with slack below this, in ns (default 1.0)
 # A path falls into the first class whose pattern matches "STARTPOINT > ENDPOINT". A path that matches none stops
 # the script, so that no failing path goes uncounted.
 foreach var {PC_LEVEL PC_ODB PC_LIBS PC_SDC PC_OUT} {
@@ -15,7 +17,10 @@ set level $::env(PC_LEVEL)
 
 # CLASSES
 # name, then a pattern on "STARTPOINT > ENDPOINT". Ports have no hierarchy in their names.
+# Paths from the reset synchronizers come first. A synthesized netlist drives thousands of pins from them without a
+# buffer, which the layout's trees mend, so there they are left out.
 set classes(vtx_tile) {
+  {reset}               {^u_reset_sync/}
   {port paths}          {^[^/]+ > |> [^/]+$}
   {cluster file read}   {^u_(lanes/pair|cluster_file)[^>]* > u_geometry/}
   {pair geometry}       { > u_geometry/}
@@ -26,6 +31,7 @@ set classes(vtx_tile) {
   {lanes and cluster file} { > u_(lanes|cluster_file|reset_sync)/}
 }
 set classes(vtx_top) {
+  {reset}               {^u_(reset_sync|west_reset|east_reset)/}
   {SRAM read}           {u_sram/u_macro/[^>]* > }
   {broadcast}           { > g_tile\[0\]\.u_tile/bc_in_}
   {tile edges}          {g_tile\[[0-9]\]\.u_tile/[^/]* > | > g_tile\[[0-9]\]\.u_tile/[^/]*$}
@@ -35,7 +41,7 @@ set classes(vtx_top) {
   {result packer and store} { > u_(record_fifo|result_packer|result_store)/}
   {combiner}            { > u_combiner/}
   {port paths}          {^[^/]+ > |> [^/]+$}
-  {reset and scan}      { > (u_reset_sync|u_west_reset|u_east_reset|g_west_lockup|g_tile\[[0-9]\]\.u_lockup)}
+  {scan}                { > (g_west_lockup|g_tile\[[0-9]\]\.u_lockup)}
 }
 if {![info exists classes($level)]} { error "path_classes: no classes for $level" }
 
@@ -58,6 +64,10 @@ if {$routed} {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(PC_SPEF)] 1]
   read_spef $::env(PC_SPEF)
   sta::set_path_divider /
+} else {
+  # Unbuffered, the reset synchronizers' paths would hide every other path into the same registers.
+  set synchronizers [get_cells -quiet {u_reset_sync/* u_west_reset/* u_east_reset/*}]
+  if {[llength $synchronizers]} { set_false_path -from $synchronizers }
 }
 
 proc is_buffer {inst} {
@@ -95,12 +105,13 @@ proc walk {path_end} {
 }
 
 set ns 1e9
+set window [expr {[info exists ::env(PC_WINDOW)] ? $::env(PC_WINDOW) : 1.0}]
 foreach {name pattern} $classes($level) {
   set count($name) 0
   set total($name) 0.0
 }
 set unclassified {}
-set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1.0 -sort_by_slack]
+set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $window -sort_by_slack]
 foreach path_end $ends {
   set start [get_full_name [get_property $path_end startpoint]]
   set end [get_full_name [$path_end pin]]
@@ -132,8 +143,8 @@ foreach {name pattern} $classes($level) {
   if {[info exists worst($name)]} {
     puts $out [join [concat [list $name $count($name) [format %.3f $total($name)]] $worst($name)] \t]
   } else {
-    puts $out [join [list $name 0 0.000 "-" "-" "-" "-" "-" "none within 1 ns" "-"] \t]
+    puts $out [join [list $name 0 0.000 "-" "-" "-" "-" "-" "none within $window ns" "-"] \t]
   }
 }
 close $out
-puts "path_classes: [llength $ends] endpoints within 1 ns, table in $::env(PC_OUT)"
+puts "path_classes: [llength $ends] endpoints within $window ns, table in $::env(PC_OUT)"

@@ -1,6 +1,5 @@
 import argparse
 import json
-import math
 import re
 import sys
 from pathlib import Path
@@ -8,10 +7,14 @@ from pathlib import Path
 import odb
 
 # SIZES
+# The outline is fixed at 458.40 x 1,009.26 um, within the die-area goal (specification, Floorplan). The synthesized
+# area, with scan flops, must fill the core to the planned utilization, 58% to the nearest percent; more stops here.
 UTILIZATION = 0.58
+UTILIZATION_ROUNDING = 0.005
 ROW_HEIGHT = 3.78
 SITE_WIDTH = 0.48
 CORE_ROWS = 265                 # die height 1009.26 um, the height left by the top's corridor and ring
+CORE_WIDTH = 448.80             # die width 458.40 um
 MARGIN_X = 4.80                 # core inset from the west and east edges
 MARGIN_Y = 3.78                 # core inset from the north and south edges
 
@@ -37,10 +40,6 @@ def write_if_changed(path, text):
     """Leave an unchanged file alone, so that make does not redo the floorplan."""
     if not path.exists() or path.read_text() != text:
         path.write_text(text)
-
-
-def snap_up(value, grid):
-    return math.ceil(round(value / grid, 6)) * grid
 
 
 def split_name(name):
@@ -123,7 +122,12 @@ def main():
     # CORE SIZE
     measured = measure(block, masters)
     core_height = CORE_ROWS * ROW_HEIGHT
-    core_width = snap_up(measured["cell_area_um2"] / UTILIZATION / core_height, SITE_WIDTH)
+    core_width = CORE_WIDTH
+    utilization = measured["cell_area_um2"] / (core_width * core_height)
+    if abs(utilization - UTILIZATION) >= UTILIZATION_ROUNDING:
+        sys.exit(f"floorplan: FAIL, the synthesized area {measured['cell_area_um2']:.0f} um2 fills "
+                 f"{utilization:.2%} of the fixed {core_width:.2f} x {core_height:.2f} um core, "
+                 f"not {UTILIZATION:.0%} to the nearest percent")
     die_width = core_width + 2 * MARGIN_X
     die_height = core_height + 2 * MARGIN_Y
     core = (MARGIN_X, MARGIN_Y, MARGIN_X + core_width, MARGIN_Y + core_height)
@@ -172,7 +176,7 @@ def main():
     plan = {
         "generated": generated,
         "measured": measured,
-        "utilization": UTILIZATION,
+        "utilization": round(utilization, 4),
         "die": [0, 0, round(die_width, 2), round(die_height, 2)],
         "core": [round(v, 2) for v in core],
         "lanes": lanes,
@@ -185,7 +189,7 @@ def main():
 
     print(f"cells {measured['cells']} (ABC buffers left out: {measured['abc_buffers']}), "
           f"flops {measured['flops']}, area with scan flops {measured['cell_area_um2']:.0f} um2")
-    print(f"core {core_width:.2f} x {core_height:.2f} um at {UTILIZATION:.0%}, "
+    print(f"core {core_width:.2f} x {core_height:.2f} um (fixed) at {utilization:.2%}, "
           f"die {die_width:.2f} x {die_height:.2f} um")
     print(f"band of {len(band)} pin pairs from y {band[-1][2]:.2f} to {band[0][2]:.2f} um, {lanes} lanes")
 
