@@ -10,7 +10,7 @@ THREADS ?= 8
 # checks read the SDCs at this period; each sign-off configuration sets its own grade's period.
 export CLK_CORE_PERIOD_NS ?= 6.666
 
-.PHONY: all model test coverage mutants ci top-early-synth top-early signoff clean
+.PHONY: all model test test-150 coverage mutants ci top-early-synth top-early signoff clean
 
 all: test
 
@@ -23,6 +23,11 @@ model:
 test:
 	$(SIGNOFF) run signoff/vtx_top.toml --only lock,design,bench
 
+# The 150 MHz configurations read the same design and benches with their own limits.
+test-150:
+	$(SIGNOFF) run signoff/vtx_tile_150.toml --only lock,design,bench --out build/signoff/vtx_tile_150.test
+	$(SIGNOFF) run signoff/vtx_top_150.toml --only lock,design,bench --out build/signoff/vtx_top_150.test
+
 coverage:
 	$(SIGNOFF) run signoff/vtx_top.toml --only coverage --out build/signoff/vtx_top.coverage
 
@@ -34,6 +39,7 @@ include flow/tile.mk
 include flow/top.mk
 include checks/checks.mk
 include flow/handoff.mk
+include flow/closure.mk
 
 # EARLY SIGN-OFF
 # CI places only the tile. The top is judged on its synthesized netlist there,
@@ -46,22 +52,38 @@ top-early-synth: tile-abstract top-synth
 top-early: top-place
 	$(SIGNOFF) run signoff/vtx_top.toml --early $(TOP_EARLY_INPUT)
 
-ci: test coverage mutants ci-tile top-early-synth
+ci: test test-150 coverage mutants ci-tile top-early-synth
 
 # FULL SIGN-OFF
 # Every level from RTL to GDS, the sign-off of each and the project's own
 # checks. It takes hours and runs outside CI; each failure is listed in
 # signoff/pending until it is fixed.
-# Both sign-offs and the own checks run even after one fails, so that one run gives every miss.
+# One build is signed off at both speed grades: the two grades' runs go side by
+# side, each level's tile before its top, whose levels check reads it.
+# All four sign-offs and the own checks run even after one fails, so that one run gives every miss.
 # SIGNOFF_ARGS=--record writes the figures of the run into runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_GRADES ?= vtx_tile,vtx_top vtx_tile_150,vtx_top_150
+comma := ,
 
 # The top is signed off after the ECO round (flow variant eco), which repairs the routed base with sign-off's own
 # extraction.
 signoff: tile-final tile-abstract top-final top-eco-round
-	@failed=""; \
-	$(SIGNOFF) run signoff/vtx_tile.toml $(SIGNOFF_ARGS) || failed="$$failed vtx_tile"; \
-	$(SIGNOFF) run signoff/vtx_top.toml $(SIGNOFF_ARGS) || failed="$$failed vtx_top"; \
+	@mkdir -p build/signoff; \
+	pids=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  ( failed=""; \
+	    for config in $${grade/,/ }; do \
+	      $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_ARGS) > build/signoff/$$config.log 2>&1 || failed="$$failed $$config"; \
+	      tail -1 build/signoff/$$config.log; \
+	    done; test -z "$$failed" ) & pids="$$pids $$!"; \
+	done; \
+	failed=""; for pid in $$pids; do wait $$pid || failed="$$failed sign-off"; done; \
+	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
+	  for config in $(subst $(comma), ,$(SIGNOFF_GRADES)); do \
+	    grep -q "^$$config," runs/signoff.csv || { echo "runs/signoff.csv holds no figures of $$config"; failed="$$failed record"; }; \
+	  done; \
+	fi; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"

@@ -83,13 +83,16 @@ check-current-density:
 	  --level vtx_tile $(CHECK_TILE_IR) $(CHECK_TILE_ODB) --level vtx_top $(CHECK_TOP_IR) $(CHECK_TOP_ODB)
 
 # POWER
-# Sign-off's power figure of each level by group, unit and clock gate, and the block's power with the clock running
-# and no input words after reset, at the same corner. Neither has a limit; each fails where it cannot account for
+# Sign-off's power figure of each level by group, unit and clock gate at both speed grades, and the block's power
+# with the clock running and no input words after reset, at the same corner. Neither has a limit; each fails where it cannot account for
 # what it reads.
 power-report:
-	$(PYTHON) checks/power_breakdown.py --level vtx_tile build/signoff/vtx_tile --out $(CHECK_BUILD)/power/vtx_tile
-	$(PYTHON) checks/power_breakdown.py --level vtx_top build/signoff/$(CHECK_TOP_SIGNOFF) \
-	  --tile-report build/signoff/vtx_tile/report.json --out $(CHECK_BUILD)/power/vtx_top
+	for grade in "" _150; do \
+	  $(PYTHON) checks/power_breakdown.py --level vtx_tile build/signoff/vtx_tile$$grade \
+	    --out $(CHECK_BUILD)/power/vtx_tile$$grade || exit 1; \
+	  $(PYTHON) checks/power_breakdown.py --level vtx_top build/signoff/$(CHECK_TOP_SIGNOFF)$$grade \
+	    --tile-report build/signoff/vtx_tile$$grade/report.json --out $(CHECK_BUILD)/power/vtx_top$$grade || exit 1; \
+	done
 	$(PYTHON) checks/idle_power.py --top-odb $(CHECK_TOP_ODB) --tile-odb $(CHECK_TILE_ODB) \
 	  --top-spef build/signoff/$(CHECK_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
 	  --tile-spef build/signoff/vtx_tile/parasitics/typ_1p20V_25C.spef --build $(CHECK_BUILD)/power/idle --threads 4

@@ -6,7 +6,8 @@ photons. It takes calorimeter clusters from the cluster finder on its west edge,
 forms every photon pair of an event, computes the distance of each pair's vertex
 from the calorimeter in centimeters, and sends one 64-bit decision word per event
 out of its east edge. The block is built in IHP SG13G2 with one clock, clk_core,
-at 137.5 MHz (7.27 ns), as a row of identical hardened tiles under one top.
+as a row of identical hardened tiles under one top. It comes in two speed
+grades, 137.5 MHz (7.27 ns) and 150 MHz (6.666 ns), from one layout.
 
 Every bit below is matched by the reference model in ``model/``, and the
 testbench compares the block against it.
@@ -490,6 +491,31 @@ FIFO with results. With 16-cluster events 30 cycles apart, at most three of
 them fall within the 73-cycle wait, 45 of the 256 addresses, and an assertion
 in the result store checks that no unread address is written.
 
+Speed grades
+------------
+
+One layout serves both grades. It is built for 6.666 ns and signed off at
+6.666 ns and at 7.27 ns, so a chip at either frequency uses the same tile
+views, LEF and GDS.
+
+=========  ========  =================  =================  ==================
+Grade      Period    Sign-off           Power goal, tile   Power goal, block
+=========  ========  =================  =================  ==================
+137.5 MHz  7.27 ns   vtx_tile, vtx_top  24.2 mW            126.5 mW
+150 MHz    6.666 ns  vtx_tile_150,      26.4 mW            138.0 mW
+                     vtx_top_150
+=========  ========  =================  =================  ==================
+
+The grades differ in the functional mode's period alone. Function, cycle
+counts, the shift mode at 25 MHz, the clock uncertainty (0.22 ns for setup,
+0.05 ns for hold), the derates and the port budgets in ns are the same, since
+the neighbors' delays do not scale with our clock. Each level has one
+functional SDC, which takes the period from ``CLK_CORE_PERIOD_NS`` (7.27 or
+6.666, in ``constraints/speed_grade.sdc``). The sign-off configuration of each
+grade sets it for its functional mode, and the Makefile sets 6.666 ns for the
+flow, the timing views and the project's checks. The throughput and latency
+figures above are in cycles, so at 150 MHz the 96-cycle latency is 640 ns.
+
 Size and tile count
 -------------------
 
@@ -712,7 +738,8 @@ Power
 -----
 
 Power is sign-off's figure: the routed netlist with its extraction at the
-typical corner, switched by the workload run of the bench at 137.5 MHz. The
+typical corner, switched by the workload run of the bench at the grade's
+clock, 137.5 or 150 MHz. The
 top counts each tile at the figure of the tile's own workload run, which
 carries tile 0's traffic of the top's workload. Release 1.2 (run r08) gave
 140.6 mW for the block: 4 x 26.9 mW for the tiles, 12.2 mW for the four
@@ -773,6 +800,13 @@ block          126.5 mW   10% below release 1.2's 140.6 mW. Four tiles at
                           3.5 mW less save 14 mW. The top's own tree saves
                           about 3 mW more, less its trunk and tile branch
                           buffers, whose cells are set by the flow.
+tile, 150 MHz  26.4 mW    The 137.5 MHz goal at the same energy per cycle,
+                          24.2 x 150 / 137.5. Leakage, a small share at the
+                          typical corner, does not scale, so the goal holds
+                          a little room for the cells that the repair at
+                          6.666 ns adds.
+block,         138.0 mW   126.5 x 150 / 137.5, on the same basis. The
+150 MHz                   137.5 MHz goals stay on the same layout.
 =============  =========  ==================================================
 
 The cluster file's read multiplexers were looked at as well. Synthesis

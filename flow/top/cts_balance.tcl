@@ -10,6 +10,11 @@ set port_net [[$block findBTerm clk_core] getNet]
 set corridor_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 20.0}]
 set repeater_span 300.0   ;# um of corridor between branch repeaters
 set tolerance 0.08        ;# ns of imbalance left alone
+# The SRAMs are balanced this much ahead of the registers. Their read data leaves 5.65 ns after the clock at the slow
+# corner and is captured beside the macro, while their inputs keep 4.0 ns of setup slack at 6.666 ns and their
+# capture registers 1.8 ns of hold at the fast corner (release 1.3's layout). More would take the flat skew over
+# every register and SRAM past 0.7 ns.
+set sram_early 0.25
 source $::env(TOP_FLOW_DIR)/clock_arrivals.tcl
 
 proc clock_location { iterm } {
@@ -248,7 +253,11 @@ for {set round 1} {$round <= 8} {incr round} {
   set changed 0
   set worst 0.0
   dict for {head entry} $arrivals {
-    set missing [expr {$target - [lindex $entry 0]}]
+    set goal $target
+    if { [dict exists $branches_by_head $head] && [dict get $branches_by_head $head] ni $::tile_pins } {
+      set goal [expr {$target - $sram_early}]
+    }
+    set missing [expr {$goal - [lindex $entry 0]}]
     set worst [expr {max($worst, $missing)}]
     set cell ""
     foreach {master delay} $delays {
