@@ -21,11 +21,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # PORT BUDGETS
 # The neighbour's port flop (sg13g2_sdfrbpq_1) and port buffer (sg13g2_buf_2) sit at its edge, across a channel of
-# at most 20 um, and its port registers clock within 0.15 ns (2% of the period) of the mean arrival. Slow corner,
-# inputs: 0.15 + clock-to-output 0.28 + buffer 0.13 + channel 0.01 ns, with the 5% late derate, is 0.60 ns.
-# Outputs: 0.15 + channel 0.01 + buffer 0.12 + setup 0.36 ns, derated, is 0.67 ns. Both are set to 0.7 ns. Fast
-# corner, inputs: clock-to-output 0.12 + buffer 0.05 - 0.15 ns is 0.02 ns. Outputs: buffer 0.05 - hold -0.10 - 0.15
-# ns is 0.00 ns. Both are set to 0.
+# at most 20 um. Its port registers clock within 0.167 ns of the mean arrival at the slow corner and 0.075 ns at the
+# fast corner. Slow corner, inputs: 0.167 + clock-to-output 0.28 + buffer 0.13 + channel 0.01 ns, with the 5% late
+# derate, is 0.62 ns. Outputs: 0.167 + channel 0.01 + buffer 0.12 + setup 0.36 ns, derated, is 0.69 ns. Both are set
+# to 0.7 ns. Fast corner, inputs: clock-to-output 0.12 + buffer 0.05 - 0.075 ns is 0.095 ns. Outputs: buffer 0.05 -
+# hold -0.10 - 0.075 ns is 0.075 ns. Both are set to 0. The budgets do not scale with the period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 

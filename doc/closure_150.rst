@@ -48,12 +48,17 @@ result packer and store      0        0         +0.874  4      9        3.33    
 broadcast, ports             0        0         > +1
 ===========================  =======  ========  ======  =====  =======  ========  ======
 
-Synthesized at 6.666 ns, no class of either level misses. The worst slack by
-class is between +1.47 ns (scheduler and cluster store) and +4.45 ns in the tile
-and the top, with the same depths as above. The tile's synthesized netlist is
-identical to release 1.3's (18,590 cells, 260,642 um2 with scan flops), because
-ABC's area script does not follow the period. Logic depth therefore fits the
-period everywhere, and the misses come from fanout, wire and clock arrival:
+Synthesized at 6.666 ns, no class of logic misses. The worst slack by class is
+between +1.47 ns (scheduler and cluster store) and +4.45 ns in the tile and the
+top, with the same depths as above. Two classes read otherwise for reasons of
+their own. The top's tile edges show -1.588 ns at tile 3's ``scan_out``,
+because the tile's view counts its insertion delay into the clock-to-output
+while the clocks are ideal. The SRAM read (+0.723 ns) is bounded by the macro's
+clock-to-output of 5.26 to 5.42 ns at the slow corner. The tile's synthesized
+netlist is identical to release 1.3's (18,590 cells, 260,642 um2 with scan
+flops), because ABC's area script does not follow the period. Logic depth
+therefore fits the period, and the misses come from fanout, wire and clock
+arrival:
 
 * Tile, cluster file read. The pair index fans out to the read multiplexers of
   both ports (736 gate inputs on the lowest index bit), and 11 buffers take
@@ -63,9 +68,10 @@ period everywhere, and the misses come from fanout, wire and clock arrival:
   each), and feeds the scheduler's and the cluster store's allocation. Sixteen
   buffers take 3.56 ns. The west end's logic runs in a channel 1,000 um tall
   between the SRAMs, so the select trees are long as well as wide.
-* Top, SRAM read. The SRAM is clocked 0.25 ns after its capture registers,
-  because the balancing puts two delay cells (0.49 ns) on its branch, and its
-  read takes 5.65 ns at the slow corner.
+* Top, SRAM read. The read takes 5.65 ns at the slow corner, and the SRAM is
+  clocked with its capture registers. The path reads it 0.25 ns late, of which
+  0.245 ns is the 5% derate on two clock paths of 2.4 ns. The balancing puts
+  two delay cells (0.47 ns) on the SRAM's branch.
 * Top, tile edges. Tile 3's result lane passes through the result packer and
   the result store into the combiner's current word, 19 cells after a
   clock-to-output of 2.78 ns that holds the tile's own insertion delay.
@@ -86,14 +92,21 @@ F1     all                             The flow's SDCs and ABC at 6.666 ns, so e
 R1     tile, cluster file read         Decode each read index once into sixteen entry selects, with an
                                        AND-OR read (the change that release 1.3 left out for area). The
                                        fixed outline takes the area: the synthesized tile may grow to
-                                       262,994 um2 (58.5% of the core) and measures 260,642 um2.
-C1     top, SRAM read                  Clock each SRAM earlier than its capture registers by a stated
-                                       amount, in the top's clock balancing, with the SRAM's input
-                                       checks (address, data and enables, 5 ns of setup margin in r09)
-                                       and the capture registers' hold covered by sign-off's fast corner.
-R2     top, intake write queue         If the flow leaves it short: register the decoded word kind
-                                       beside ``word_kind`` (same input, same cycle), so the queue's
-                                       selects start from a flip-flop and not from a decoder.
+                                       262,994 um2 (58.5% of the core) and measures 261,424 um2.
+C1     top, SRAM read                  The balancing brings each SRAM to 0.25 ns ahead of the latest
+                                       group instead of to it, one delay cell less. That keeps it 0.23
+                                       to 0.39 ns ahead of its capture registers, within the flat skew
+                                       of 0.7 ns that counts SRAM clock pins. The SRAMs' inputs keep
+                                       4.0 ns of setup and gain hold, and the capture registers have
+                                       1.8 ns of hold at the fast corner.
+R2     top, intake write queue         The input register holds the three word decodes in full
+                                       (header, cluster, configuration word to an existing register)
+                                       in place of the valid bit and the kind, so the selects start one
+                                       nand4 and one fanout buffer later (0.66 ns) and the flip-flop
+                                       count stays.
+R3     top, tile edges                 The packer registers the last tile's result lanes. The block's
+                                       latency grows by one cycle (75 of 96 in the specification's
+                                       table) and the record FIFO's longest wait to 74 cycles.
 F2     remaining arithmetic paths      The repair margin and the top's ECO round at 6.666 ns.
 =====  ==============================  ===============================================================
 
@@ -102,10 +115,12 @@ crossing of the broadcast, pair and result buses, scan (every flop keeps its
 chain), the tile and top outlines, the port budgets in ns, the buffer list of
 both clock trees, and release 1.3's uncertainty and derates.
 
-Power has to be watched, since repair at a shorter period adds cells and every
-cell switches 9% more often. Release 1.3 gives 23.25 and 123.37 mW at 137.5 MHz,
-which at the same energy per cycle are 25.4 and 134.6 mW at 150 MHz, against the
-grade's goals of 26.4 and 138.0 mW.
+Power has to be watched, since repair at a shorter period adds cells. The two
+grades' goals are one energy per cycle, 176.0 pJ for the tile and 920.0 pJ
+for the block, so one layout meets both or neither, and the block binds
+first. Release 1.3 gives 23.25 and 123.37 mW at 137.5 MHz (25.36 mW for the
+tile at 150 MHz, measured), which leaves the four tiles and the top's cells
+3.1 mW together at 137.5 MHz for the repair and the new registers.
 
 Release 1.3 stays the 137.5 MHz release. It is rebuilt from its own commit as
 the README describes.

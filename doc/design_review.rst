@@ -9,7 +9,9 @@ keeps the case, its severity, the fix and the test or run that covers it.
 Findings R29 to R41 come from a review of the release 1.2 ECO plan, made
 before the ECO was written by a reader who had no part in it, and findings
 R42 to R47 from a review of the release 1.3 power plan by another such
-reader, before any change of the flow or the RTL was made.
+reader, before any change of the flow or the RTL was made. Findings R48 to
+R56 come from a review of the 150 MHz closure plan by a reader with no part
+in it, made before any RTL change.
 Runs named like ``bench:pairs`` are runs of the top-level testbench, and the
 assertions named sit in the RTL and fire in every run.
 
@@ -431,6 +433,96 @@ Findings
        edge by the flat timing check.
      - The tile's sign-off timing with its port budgets (run w01) and the
        flat timing check in the release run.
+   * - R48
+     - At 6.666 ns the block's tile-edge paths have no step in the closure
+       plan. All 16 failing endpoints start at tile 3's
+       ``rs_out_valid[3]``, whose clock-to-output of 2.78 ns holds the
+       tile's insertion, and pass 19 cells of the packer's write decision,
+       the result store's arbitration and the combiner (-0.269 ns).
+     - serious
+     - The packer registers the last tile's result lanes. The tile, its 20
+       cycles and its crossings stay; the block's latency grows by one
+       cycle (75 in the specification's table, limit 96) and the record
+       FIFO's longest wait to 74 cycles, still 14 of 16 entries.
+     - The bench (``bench_decision_latency_cycles`` 73 from 72), the
+       tile-edge class at 6.666 ns in the release run and the flat timing
+       check at tile 3's east edge.
+   * - R49
+     - The SRAM read class reads the SRAM 0.25 ns late, but 0.245 ns of that
+       is the 5% derate on two clock paths of 2.4 ns. Without derates the
+       SRAM of cluster bank 0 is clocked 0.008 ns after its capture register.
+       Removing its two delay cells (0.468 ns) would take the flat skew,
+       which counts SRAM clock pins, to 0.778 ns.
+     - serious
+     - The balancing brings each SRAM to 0.25 ns ahead of the latest group
+       rather than to it, which takes out one delay cell of the two and
+       keeps the SRAM between 0.234 and 0.390 ns ahead at the slow corner.
+     - The flat clock check at both corners, the SRAM read class, hold at
+       the capture registers and the SRAMs' input checks at both corners in
+       the release run.
+   * - R50
+     - Sign-off runs the bench at the design's first clock period, 7.27 ns,
+       and the power check wants the workload within 1% of the mode's
+       period, so the 150 MHz configurations would give no power figure.
+     - serious
+     - The power workload is set in each grade's configuration, at 150 MHz
+       with ``+period_ns=6.666``, which the benches read ahead of the one
+       that sign-off adds.
+     - ``signoff run signoff/vtx_tile_150.toml --only power`` on release
+       1.3's tile: 25.359 mW, 1.0907 times its 23.25 mW.
+   * - R51
+     - ``make signoff`` ran the 137.5 MHz configurations only, and nothing
+       wrote the 150 MHz tile run that the 150 MHz top reads.
+     - serious
+     - The target signs off all four configurations, each grade's tile ahead
+       of its top.
+     - The release run's four verdicts.
+   * - R52
+     - With port registers within 0.167 ns of the mean, the tile's output
+       budget sums to 0.690 of 0.7 ns at the slow corner, and the SDC still
+       cited 0.15 ns.
+     - moderate
+     - The budgets are derived again in the specification (Port budgets)
+       from the measured spread at both corners, with the spread that they
+       cover (0.176 ns slow, 0.147 ns fast). Each release's record gives its
+       tile's spread.
+     - The release run's tile port register spread at both corners, and
+       the flat timing check at every tile edge.
+   * - R53
+     - The plan's R2, a register of the decoded word kind, removes no cell,
+       because the first gate after ``word_kind`` already forms the whole
+       configuration decode with the valid bit and the address.
+     - moderate
+     - The input register holds the three decodes in full (header, cluster,
+       configuration word to an existing register) in place of the valid
+       bit and the kind, so the flip-flop count and the chains stay.
+     - The bench, equivalence, mutants and coverage of the release run, and
+       the intake classes at 6.666 ns.
+   * - R54
+     - The two grades' power goals are one energy per cycle (176.0 pJ per
+       tile, 920.0 pJ per block), so one layout passes both or neither, and
+       the block binds first.
+     - moderate
+     - The closure plan states the energy that the repair may add, 3.1 mW
+       at 137.5 MHz for the four tiles and the top's cells together.
+     - Sign-off power of all four configurations in the release run.
+   * - R55
+     - The constraints and configurations cited a specification section on
+       speed grades that did not exist, and the hand-off wrote port
+       constraints at 6.666 ns only.
+     - minor
+     - The specification has its Speed grades section, and ``make handoff``
+       writes the functional constraints at both periods.
+     - The release run's hand-off.
+   * - R56
+     - The closure plan said no class misses on the synthesized netlists,
+       but the top's tile edges show -1.588 ns (the tile's ``scan_out``
+       with the view's insertion against ideal clocks) and the SRAM read is
+       bounded by the macro's 5.26 to 5.42 ns clock-to-output.
+     - minor
+     - The plan's measurement section says why those two classes read as
+       they do.
+     - The plan as written.
 
 Status
 ------

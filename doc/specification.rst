@@ -325,8 +325,8 @@ East end
 Result packer
 ~~~~~~~~~~~~~
 
-The packer collects the valid result lanes of each cycle in slot order and
-writes eight results to an address, slot k of an address in bits 16k+15:16k of
+The packer registers the last tile's result lanes, collects the valid lanes of
+each cycle in slot order and writes eight results to an address, slot k of an address in bits 16k+15:16k of
 the 128-bit word (slots 0 to 3 in result bank 0, 4 to 7 in bank 1). Each event
 starts at a new address, and a last partial word is written with a bit mask
 that leaves the unused slots alone. An event of P pairs takes ceil(P/8)
@@ -459,9 +459,9 @@ input register, decode, descriptor through the write queue      4       4
 scheduler read of the descriptor (address, SRAM, register)      3       7
 descriptor, loads and pair issue to the last pair (4 tiles)     35      42
 tile row and tile pipeline, NUM_TILES + L                       24      66
-packing and the last SRAM write                                 2       68
-combiner read of the last address                               3       71
-checks and output register                                      3       74
+input register, packing and the last SRAM write                 3       69
+combiner read of the last address                               3       72
+checks and output register                                      3       75
 ==============================================================  ======  =====
 
 The requirement is 96 cycles. The testbench measures the figure.
@@ -473,13 +473,13 @@ The record FIFO holds the descriptors that have left the tile row but whose
 events are not yet decided. An entry is freed when its decision word is
 registered. The longest wait is that of a 16-cluster event at 6 tiles and the
 largest tile pipeline, L = 24. Its descriptor reaches the east end 25 cycles
-of issue, NUM_TILES + L = 30 cycles in the row and up to 18 cycles of packing,
+of issue, NUM_TILES + L = 30 cycles in the row and up to 19 cycles of packing,
 read-back and checks ahead of its decision, because at 6 tiles the packer's
 writes take most port cycles. It arrives at cycle NUM_TILES = 6 after its
-issue and is decided at cycle 25 + 30 + 18 = 73. The record spacing issues the
+issue and is decided at cycle 25 + 30 + 19 = 74. The record spacing issues the
 next record 30 cycles after it, and records of one-cluster events follow every
-3 cycles, so they arrive at cycles 36, 39 and so on. Up to cycle 73 that is
-1 + floor((73 - 36) / 3) = 13 records behind the 16-cluster event, 14 entries
+3 cycles, so they arrive at cycles 36, 39 and so on. Up to cycle 74 that is
+1 + floor((74 - 36) / 3) = 13 records behind the 16-cluster event, 14 entries
 in all. Two spare entries give a depth of 16. A unit simulation at 6 tiles and
 L = 24 reached 12 entries. An assertion in the FIFO checks that it
 never overflows. The testbench drives one-cluster bursts behind a 16-cluster
@@ -488,7 +488,7 @@ event.
 The result store cannot wrap onto unread results. Between the packer's write
 address and the combiner's read address lie only the events in the record
 FIFO with results. With 16-cluster events 30 cycles apart, at most three of
-them fall within the 73-cycle wait, 45 of the 256 addresses, and an assertion
+them fall within the 74-cycle wait, 45 of the 256 addresses, and an assertion
 in the result store checks that no unread address is written.
 
 Speed grades
@@ -631,20 +631,28 @@ Port budgets
 
 Every tile input comes from a port register of the neighbor tile (or of the
 west end) across the channel, and every output goes to one. The budgets are
-one set, counted from the mean clock arrival, and assume that the neighbor's
-port registers clock within 0.15 ns of the mean.
+one set, counted from the mean clock arrival, and are the same at both speed
+grades, since none of their terms scales with the period. They were first
+derived for port registers within 0.15 ns of the mean. In release 1.3 the
+tile's port registers clock within 0.167 ns of the mean at the slow corner
+and 0.075 ns at the fast corner (run r09, the earliest being
+``u_lanes/rs_out_valid[3]``), so the sums below take the measured spread.
 
 =========  ==========================================  ==========================
 Ports      Slow corner, maximum                        Fast corner, minimum
 =========  ==========================================  ==========================
-inputs     0.15 skew + 0.28 clock-to-output + 0.13     0.12 + 0.05 - 0.15 = 0.02,
-           buffer + 0.01 channel, with 5% derate,      set to 0 ns
-           0.60, set to 0.7 ns
-outputs    0.15 + 0.01 + 0.12 buffer + 0.36 setup,     0.05 + 0.10 hold - 0.15 =
-           derated 0.67, set to 0.7 ns                 0, set to 0 ns
+inputs     0.167 spread + 0.28 clock-to-output +       0.12 + 0.05 - 0.075 =
+           0.13 buffer + 0.01 channel, with 5%         0.095, set to 0 ns
+           derate, 0.62, set to 0.7 ns
+outputs    0.167 + 0.01 + 0.12 buffer + 0.36 setup,    0.05 + 0.10 hold - 0.075
+           derated 0.69, set to 0.7 ns                 = 0.075, set to 0 ns
 rst_n      3.0 ns for the route from the top's         0 ns
            synchronizer along the corridor
 =========  ==========================================  ==========================
+
+The budgets cover a spread of up to 0.176 ns at the slow corner, where the
+outputs bind, and up to 0.147 ns at the fast corner, where the inputs bind.
+Each release's run record gives the spread of its tile.
 
 Tile timing views
 ~~~~~~~~~~~~~~~~~

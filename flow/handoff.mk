@@ -74,7 +74,10 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_LEVEL_RULES,$(level))))
 # TIMING VIEWS AND PORT CONSTRAINTS
 # One session a view (view.sh, which reads it back), and one for its constraints. The constraints need the clock
 # port's driver, which the timing view must not have, and a budget with a reference pin cannot be taken back in a
-# session.
+# session. The views and the constraints of the functional mode are at the build's period, the 150 MHz grade's. The
+# functional constraints are written at the 137.5 MHz grade's period too, as LEVEL_func137_CORNER.sdc; the views
+# serve both grades, since no arc depends on the period.
+HANDOFF_SLOW_GRADE_NS = 7.27
 define HANDOFF_TIMING_RULES
 handoff-timing-$(1)-$(2)-$(3):
 	mkdir -p $(HANDOFF_OUT)/$(1)/work
@@ -89,6 +92,14 @@ handoff-timing-$(1)-$(2)-$(3):
 	  $(HANDOFF_OPENROAD) -exit -no_splash -no_init -threads $(HANDOFF_THREADS) flow/handoff/port_constraints.tcl \
 	  > $(HANDOFF_OUT)/$(1)/work/$(1)_$(2)_$(3).sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_OUT)/$(1)/work/$(1)_$(2)_$(3).sdc.log; exit 1; }
+	$(if $(filter func,$(2)),CLK_CORE_PERIOD_NS=$(HANDOFF_SLOW_GRADE_NS) \
+	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
+	  HANDOFF_LIBS="$(call HANDOFF_LIBS_$(1),$(3))" HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF_$(1))/$(HANDOFF_EXTRACTION_$(3)).spef \
+	  HANDOFF_PORT_SDC=$(HANDOFF_OUT)/$(1)/$(1)_$(2)137_$(3).sdc \
+	  $(HANDOFF_OPENROAD) -exit -no_splash -no_init -threads $(HANDOFF_THREADS) flow/handoff/port_constraints.tcl \
+	  > $(HANDOFF_OUT)/$(1)/work/$(1)_$(2)137_$(3).sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_OUT)/$(1)/work/$(1)_$(2)137_$(3).sdc.log; exit 1; })
 endef
 
 define HANDOFF_CHECK_RULES

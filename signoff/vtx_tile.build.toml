@@ -36,11 +36,6 @@ output_ns = [0.0, 0.7]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
-# POWER
-# The top counts this figure for each of its tiles, so it comes from the run with tile 0's traffic under the workload.
-[power]
-workload = "test=tile_workload"
-
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

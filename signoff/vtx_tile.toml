@@ -13,6 +13,10 @@ name = "shift"
 sdc = ["constraints/vtx_tile_shift.sdc"]
 
 # POWER
+# The top counts this figure for each of its tiles, so it comes from the run with tile 0's traffic under the workload.
+[power]
+workload = "test=tile_workload"
+
 # Release 1.3's power goal (specification, Power)
 [[goal]]
 figure = "power_mw"

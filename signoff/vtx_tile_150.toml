@@ -13,6 +13,11 @@ name = "shift"
 sdc = ["constraints/vtx_tile_shift.sdc"]
 
 # POWER
+# The top counts this figure for each of its tiles, so it comes from the run with tile 0's traffic under the workload,
+# at this grade's period, which the bench reads ahead of the one that sign-off adds.
+[power]
+workload = "test=tile_workload +period_ns=6.666"
+
 # The 150 MHz grade's power goal: release 1.3's energy per cycle at 150 MHz (specification, Power)
 [[goal]]
 figure = "power_mw"

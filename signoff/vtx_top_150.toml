@@ -21,6 +21,10 @@ lib = { slow = "build/flow/tile/abstract/vtx_tile_slow.lib", typical = "build/fl
 report = "build/signoff/vtx_tile_150/report.json"
 
 # POWER
+# The workload at this grade's period, which the bench reads ahead of the one that sign-off adds
+[power]
+workload = "test=workload +period_ns=6.666"
+
 # The 150 MHz grade's power goal for the block, four tiles and the SRAMs included: release 1.3's energy per
 # cycle at 150 MHz (specification, Power)
 [[goal]]
