@@ -298,20 +298,8 @@ repair_design -max_wire_length 400 -match_cell_footprint
 source $::env(TOP_FLOW_DIR)/../common/post_cts.tcl
 
 # REBUFFER CHAINS
-# The setup repair can string rebuffer cells one behind another on a path that it then fails to close: 30 of them
-# (3.5 ns) between the cluster store and the scheduler in run w04, which missed by 0.58 ns with the placement
-# estimate. The chains are removed and the repair runs again, which closed that path.
-set chain_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { ![string match *rebuffer* [$inst getName]] } {
-    continue
-  }
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if { $driver != "NULL" && [string match *rebuffer* [[$driver getInst] getName]] } {
-    lappend chain_cells [$inst getName] [[$driver getInst] getName]
-  }
-}
-set chain_cells [lsort -unique $chain_cells]
+source [file join $::env(TOP_FLOW_DIR) .. common rebuffer_chains.tcl]
+set chain_cells [rebuffer_chain_cells]
 puts "rebuffer chains: [llength $chain_cells] cells removed"
 if { [llength $chain_cells] } {
   remove_buffers {*}$chain_cells
