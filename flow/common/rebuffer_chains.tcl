@@ -1,7 +1,6 @@
 # REBUFFER CHAINS
 # The setup repair can string rebuffer cells one behind another on a path that it then fails to close: 30 of them
-# (3.5 ns) between the cluster store and the scheduler in run w04, and 22 on the same path at global route in trial
-# v01t. Such chains are removed and the repair runs again.
+# (3.5 ns) between the cluster store and the scheduler in run w04. Such chains are removed and the repair runs again.
 proc rebuffer_chain_cells { } {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {

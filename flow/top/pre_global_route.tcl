@@ -2,21 +2,11 @@ source [file join [file dirname [info script]] .. common layer_rc.tcl]
 source [file join [file dirname [info script]] .. common edge_diodes.tcl]
 source [file join [file dirname [info script]] global_route.tcl]
 
-# REBUFFER CHAINS AFTER THE REPAIR
-# The repair at global route strings rebuffer chains as the repair after the tree does. Each repair_timing here is
-# followed by the removal of the chains and a second repair, with the removed buffers' nets routed again first.
-source [file join [file dirname [info script]] .. common rebuffer_chains.tcl]
-rename repair_timing repair_timing_with_chains
+# NO REBUFFERING AT GLOBAL ROUTE
+# The repair at global route strung 22 rebuffer cells in a row between the cluster store and the scheduler, 91 in
+# chains over the block (trial v01t), and removing them there and routing their nets again took the session past
+# 30 GB. The repair here sizes, swaps and clones only. Buffers come from the tree's repair and the ECO round.
+rename repair_timing repair_timing_with_buffering
 proc repair_timing { args } {
-  repair_timing_with_chains {*}$args
-  set cells [rebuffer_chain_cells]
-  puts "rebuffer chains: [llength $cells] cells removed"
-  if { [llength $cells] == 0 } {
-    return
-  }
-  global_route -start_incremental
-  remove_buffers {*}$cells
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  repair_timing_with_chains {*}$args
+  repair_timing_with_buffering {*}$args -skip_buffering
 }
