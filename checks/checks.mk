@@ -28,7 +28,7 @@ OWN_CHECKS = check-reset check-reset-netlist check-scan check-layout check-flat-
              $(if $(filter 6_final,$(CHECK_STAGE)),check-topmetal2-gds check-current-density)
 
 .PHONY: own-checks check-reset check-reset-netlist check-scan check-layout check-topmetal2-gds check-flat-timing \
-        check-flat-clock check-current-density check-antenna-strict power-report
+        check-flat-clock check-current-density check-antenna-strict power-report power-workload
 
 # RESET
 check-reset:
@@ -96,6 +96,22 @@ power-report:
 	$(PYTHON) checks/idle_power.py --top-odb $(CHECK_TOP_ODB) --tile-odb $(CHECK_TILE_ODB) \
 	  --top-spef build/signoff/$(CHECK_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
 	  --tile-spef build/signoff/vtx_tile/parasitics/typ_1p20V_25C.spef --build $(CHECK_BUILD)/power/idle --threads 4
+
+# The block in the top bench's workload, both levels' routed netlists simulated together, beside sign-off's figure,
+# which counts every tile at the tile bench's own. It runs at CLK_CORE_PERIOD_NS against the sign-off runs of that
+# grade (POWER_GRADE: _150 at 6.666 ns, empty at 7.27 ns), and takes about 25 minutes.
+POWER_GRADE ?= $(if $(filter 7.27,$(CLK_CORE_PERIOD_NS)),,_150)
+POWER_WINDOW_ARGS ?=
+
+power-workload:
+	$(PYTHON) checks/workload_power.py \
+	  --top-netlist build/signoff/vtx_top$(POWER_GRADE)/layout/final.v \
+	  --tile-netlist build/signoff/vtx_tile$(POWER_GRADE)/layout/final.v \
+	  --top-spef build/signoff/vtx_top$(POWER_GRADE)/parasitics/typ_1p20V_25C.spef \
+	  --tile-spef build/signoff/vtx_tile$(POWER_GRADE)/parasitics/typ_1p20V_25C.spef \
+	  --top-report build/signoff/vtx_top$(POWER_GRADE)/report.json \
+	  --tile-report build/signoff/vtx_tile$(POWER_GRADE)/report.json \
+	  --build $(CHECK_BUILD)/power/workload$(POWER_GRADE) --threads 4 $(POWER_WINDOW_ARGS)
 
 # ALL
 # Every check runs even after one fails, so that one run gives the whole list.

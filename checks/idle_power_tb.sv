@@ -3,7 +3,6 @@
 
 module idle_power_tb;
 
-  localparam real PERIOD = 7.27;
   localparam int RESET_CYCLES = 5;
   localparam int SETTLE_CYCLES = 200;
   localparam int WINDOW_CYCLES = 2000;
@@ -34,7 +33,15 @@ module idle_power_tb;
     .scan_out       (scan_out)
   );
 
-  always #(PERIOD / 2) clk_core = ~clk_core;
+  // CLOCK
+  // The period comes from the run, as the speed grade's SDC takes it from CLK_CORE_PERIOD_NS.
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $fatal(1, "no +period_ns=... given");
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
 
   int decisions = 0;
   int full_cycles = 0;

@@ -14,7 +14,9 @@ extraction at the slow corner, and the netlists synthesized at 6.666 ns with
 ideal clocks and no wires. ``flow/closure/path_classes.tcl`` sorts every setup
 endpoint into a class by its start and end points, and gives the worst path of
 each class with its logic depth (cells other than buffers and inverters), its
-buffers and inverters with their delay, and its clock skew. Its counts equal
+buffers and inverters with their delay, and its clock term (launch less capture
+clock arrival, plus the 0.22 ns uncertainty, less reconvergence credit, so that
+a positive figure costs setup). Its counts equal
 sign-off's at 6.666 ns: the tile misses at 12 endpoints by 0.785 ns in all
 (worst -0.310 ns), the block at 161 endpoints by 30.93 ns (worst -0.391 ns). Hold
 does not depend on the period, and r09's hold slack stays (tile +0.071, top
@@ -23,7 +25,7 @@ does not depend on the period, and r09's hold slack stays (tile +0.071, top
 Tile, routed r09 at 6.666 ns:
 
 =====================  =======  ========  ======  =====  =======  ========  =====
-Class                  Failing  TNS (ns)  Worst   Depth  Buffers  Buf (ns)  Skew
+Class                  Failing  TNS (ns)  Worst   Depth  Buffers  Buf (ns)  Clock
 =====================  =======  ========  ======  =====  =======  ========  =====
 cluster file read      1        -0.310    -0.310  16     11       3.40      0.25
 pair geometry          6        -0.170    -0.049  21     4        0.88      0.52
@@ -36,7 +38,7 @@ port paths             0        0         +0.908  1      1        0.41      0
 Top, routed r09 at 6.666 ns (tiles by their timing views):
 
 ===========================  =======  ========  ======  =====  =======  ========  ======
-Class                        Failing  TNS (ns)  Worst   Depth  Buffers  Buf (ns)  Skew
+Class                        Failing  TNS (ns)  Worst   Depth  Buffers  Buf (ns)  Clock
 ===========================  =======  ========  ======  =====  =======  ========  ======
 intake write queue           124      -26.253   -0.391  14     16       3.56      0.34
 intake, other                2        -0.063    -0.054  15     11       3.05      0.32

@@ -1,5 +1,7 @@
 # Setup paths by class: for each class, the endpoints that miss, their total negative slack, and the worst path with
-# its logic depth, its buffers and its clock skew. Run in openroad:
+# its logic depth, its buffers and its clock term. The clock term is the timer's clk_skew: launch clock arrival less
+# capture arrival, plus the setup uncertainty, less reconvergence credit, so that a positive figure costs setup.
+# Run in openroad:
 #   PC_LEVEL      vtx_tile or vtx_top
 #   PC_ODB        a database: a routed one with PC_SPEF (sign-off's extraction), or a synthesized one (ideal clocks)
 #   PC_SPEF       optional: the slow corner's SPEF; without it the clocks stay ideal, nets have no wire and no
@@ -138,7 +140,7 @@ if {[llength $unclassified]} {
 }
 
 set out [open $::env(PC_OUT) w]
-puts $out [join {class failing tns_ns worst_ns depth buffers buffer_ns skew_ns startpoint endpoint} \t]
+puts $out [join {class failing tns_ns worst_ns depth buffers buffer_ns clock_ns startpoint endpoint} \t]
 foreach {name pattern} $classes($level) {
   if {[info exists worst($name)]} {
     puts $out [join [concat [list $name $count($name) [format %.3f $total($name)]] $worst($name)] \t]
