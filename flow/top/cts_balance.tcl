@@ -301,10 +301,12 @@ source $::env(TOP_FLOW_DIR)/../common/post_cts.tcl
 source [file join $::env(TOP_FLOW_DIR) .. common rebuffer_chains.tcl]
 set chain_cells [rebuffer_chain_cells]
 puts "rebuffer chains: [llength $chain_cells] cells removed"
+# The second repair does not buffer: at 6.666 ns it strung the chain between the cluster store and the scheduler
+# again, 23 cells on one net (trial v01t).
 if { [llength $chain_cells] } {
   remove_buffers {*}$chain_cells
   estimate_parasitics -placement
-  repair_timing_helper
+  repair_timing_helper -skip_buffering
   detailed_placement
   check_placement -verbose
   global_connect
