@@ -23,11 +23,11 @@ CHECK_TILE_IR ?= build/signoff/vtx_tile/ir
 
 # The clock check needs a tree (from 4_cts on); the current density check reads sign-off's IR output of the
 # routed layout.
-OWN_CHECKS = check-reset check-reset-netlist check-scan check-layout check-flat-timing \
+OWN_CHECKS = check-reset check-reset-netlist check-scan check-layout check-input-diodes check-flat-timing \
              $(if $(filter-out 1_% 2_% 3_%,$(CHECK_STAGE)),check-flat-clock) \
              $(if $(filter 6_final,$(CHECK_STAGE)),check-topmetal2-gds check-current-density)
 
-.PHONY: own-checks check-reset check-reset-netlist check-scan check-layout check-topmetal2-gds check-flat-timing \
+.PHONY: own-checks check-reset check-reset-netlist check-scan check-layout check-input-diodes check-topmetal2-gds check-flat-timing \
         check-flat-clock check-current-density check-antenna-strict power-report power-workload
 
 # RESET
@@ -45,6 +45,13 @@ check-scan:
 check-layout:
 	$(OPENROAD) -python -exit -no_splash checks/top_layout.py $(CHECK_TOP_ODB) $(CHECK_TILE_ODB) $(CHECK_TILE_FLOORPLAN) \
 	  $(CHECK_TOP_START)
+
+# Every diode on a tile input's net within 10 um of a gate on that net, and every such gate within 10 um of a
+# diode, cell box to cell box. The tile places its diodes after detailed placement.
+CHECK_DIODE_TIMEOUT ?= 300
+
+check-input-diodes:
+	timeout $(CHECK_DIODE_TIMEOUT) $(OPENROAD) -python -exit -no_splash -no_init flow/check_diodes.py $(CHECK_TILE_ODB)
 
 check-topmetal2-gds:
 	$(KLAYOUT_PYTHON) checks/topmetal2_gds.py $(CHECK_TOP_GDS)

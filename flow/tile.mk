@@ -109,3 +109,4 @@ ci-tile: tile-place
 	$(SIGNOFF) run $(TILE_SIGNOFF) --early $(TILE_PLACED_ODB)
 	$(PYTHON) flow/check_floorplan.py --def $(TILE_CI)/3_place.def --config flow/tile/config.mk \
 	  --limits signoff/vtx_tile.limits.toml
+	$(OPENROAD) -python -exit -no_splash -no_init flow/check_diodes.py $(TILE_PLACED_ODB)

@@ -1,8 +1,9 @@
 # ANTENNA DIODES AT THE TILE EDGES
 # The tile's abstract carries no gate area, so neither level's antenna repair sees a net that crosses the tile edge
 # as a whole, and a stricter reading of the kit's deck found such nets over the ratio at the tile inputs (run p10).
-# A diode is placed before global routing beside each gate that a tile input drives, in the tile, and at the top
-# beside each gate that a tile drives, then legalized.
+# A diode is placed beside each gate that a tile input drives, in the tile, and at the top beside each gate that a
+# tile drives, then legalized. The top places them before global routing. The tile places them after detailed
+# placement and sources this script again before global routing, where only the held nets are collected.
 proc edge_diode { net x y } {
   set block [ord::get_db_block]
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] edge_diode_[incr ::edge_diodes]]
@@ -33,6 +34,12 @@ if { [llength $edge_tiles] == 0 } {
       continue
     }
 
+    # Diodes from placement
+    if { [$net isDoNotTouch] } {
+      lappend ::edge_held_nets $net
+      continue
+    }
+
     # A scan input reaches its first flop's SCD directly, since the chains are stitched after the ports were
     # buffered. It gets its buffer here, beside the pin, as the held net would keep it from the hold repair that
     # used to put a delay cell there.
@@ -47,6 +54,9 @@ if { [llength $edge_tiles] == 0 } {
       set core [$edge_block getCoreArea]
       set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1440)}]
       set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 3780)}]
+      # In the detailed placement session every diode and supply connection made since the last estimate leaves
+      # the placement parasitics stale, and insert_buffer stops on them (EST-0104).
+      estimate_parasitics -placement
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $bare \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name edge_input_buffer_[incr ::edge_input_buffers]
@@ -99,3 +109,16 @@ if { [info exists ::edge_input_buffers] } {
 detailed_placement
 global_connect
 check_placement -verbose
+
+# Tile: each diode and its gate are held where the legalizer put them. The tree's buffers and the repairs' cells
+# are legalized around them, since those legalizations moved diodes and gates of the crowded lanes apart by up to
+# 22 um.
+if { [info exists ::edge_input_buffers] } {
+  foreach net $::edge_held_nets {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        [$iterm getInst] setPlacementStatus FIRM
+      }
+    }
+  }
+}

@@ -31,9 +31,10 @@ export PDN_TCL = $(TILE_DIR)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.65
 export SCAN_CHAINS = 4
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_DIR)/pin_band.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_DIR)/post_detail_place.tcl
 
 # CLOCK TREE
 # The tree is built without its default non-default rule. Double spacing on the upper levels of the 38 trees left

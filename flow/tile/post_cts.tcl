@@ -23,7 +23,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # REPAIR
-# Repair after the tree and at global route aims 0.15 ns past zero. Sign-off times the slow corner with 1.12 times
-# the extracted capacitance, which cost the cluster file read 0.33 ns against the flow's own final timing.
-set ::env(SETUP_SLACK_MARGIN) 0.15
+# Repair after the tree and at global route aims 0.35 ns past zero. Sign-off times the slow corner with 1.12 times
+# the extracted capacitance, which cost the cluster file read 0.33 ns against the flow's own final timing, and
+# 0.45 ns at 6.666 ns in trial v02 with a margin of 0.15 ns.
+set ::env(SETUP_SLACK_MARGIN) 0.35
 source [file join [file dirname [info script]] .. common post_cts.tcl]
