@@ -91,10 +91,13 @@ Step   Row                             Change
 =====  ==============================  ===============================================================
 F1     all                             The flow's SDCs and ABC at 6.666 ns, so every repair works to
                                        the new period (trial v01, no other change).
-R1     tile, cluster file read         Decode each read index once into sixteen entry selects, with an
-                                       AND-OR read (the change that release 1.3 left out for area). The
-                                       fixed outline takes the area: the synthesized tile may grow to
-                                       262,994 um2 (58.5% of the core) and measures 261,424 um2.
+R1     tile, cluster file read         The flow's repair margin at the tile goes from 0.15 to 0.35 ns,
+                                       the gap that sign-off's 1.12 times capacitance opens on this
+                                       path. A decoder of each read index (the change that release 1.3
+                                       left out for area) was tried and taken back: it pulled the pair
+                                       lane registers, which drive the indices, out of their 30 um reach
+                                       of the band, and the flow closed the class without it (trial
+                                       v01, +0.109 ns at the old margin).
 C1     top, SRAM read                  The balancing brings each SRAM to 0.25 ns ahead of the latest
                                        group instead of to it, one delay cell less. That keeps it 0.23
                                        to 0.39 ns ahead of its capture registers, within the flat skew
