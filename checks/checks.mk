@@ -23,11 +23,11 @@ CHECK_TILE_IR ?= build/signoff/vtx_tile/ir
 
 # The clock check needs a tree (from 4_cts on); the current density check reads sign-off's IR output of the
 # routed layout.
-OWN_CHECKS = check-reset check-reset-netlist check-scan check-layout check-input-diodes check-flat-timing \
+OWN_CHECKS = check-reset check-reset-netlist check-scan check-scan-inputs check-layout check-input-diodes check-flat-timing \
              $(if $(filter-out 1_% 2_% 3_%,$(CHECK_STAGE)),check-flat-clock) \
              $(if $(filter 6_final,$(CHECK_STAGE)),check-topmetal2-gds check-current-density)
 
-.PHONY: own-checks check-reset check-reset-netlist check-scan check-layout check-input-diodes check-topmetal2-gds check-flat-timing \
+.PHONY: own-checks check-reset check-reset-netlist check-scan check-scan-inputs check-layout check-input-diodes check-topmetal2-gds check-flat-timing \
         check-flat-clock check-current-density check-antenna-strict power-report power-workload
 
 # RESET
@@ -40,6 +40,11 @@ check-reset-netlist:
 # SCAN
 check-scan:
 	$(PYTHON) checks/scan_shift.py $(CHECK_TOP_ODB) $(CHECK_TILE_ODB)
+
+# Each tile scan input reaches only scan data inputs of flip-flops whose scan enable is scan_en, the reason for the
+# top's false setup path between tiles in the functional mode
+check-scan-inputs:
+	$(OPENROAD) -python -exit -no_splash -no_init checks/scan_input_loads.py $(CHECK_TILE_ODB)
 
 # LAYOUT
 check-layout:

@@ -23,6 +23,14 @@ for {set bit [expr {4 * $top_lane}]} {$bit < 4 * $top_lane + 4} {incr bit} {
 }
 set_case_analysis 0 [get_pins -of_objects $tiles -filter "name =~ [join $lane_pins " || name =~ "]"]
 
+# SCAN BETWEEN TILES
+# A tile's scan_out is its lock-up latch, which opens on the falling edge, and it drives only the next tile's
+# scan_in. Inside the tile that input reaches only scan data inputs of flip-flops that scan_en selects
+# (checks/scan_input_loads.py, make check-scan-inputs), and scan_en is held at 0 above, so no such path is
+# functional. The shift mode times it at its own period, and its hold check stays here.
+set_false_path -setup -through [get_pins -of_objects $tiles -filter "name =~ scan_out*"] \
+  -to [get_pins -of_objects $tiles -filter "name =~ scan_in*"]
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
