@@ -113,6 +113,15 @@ R3     top, tile edges                 The packer registers the last tile's resu
                                        latency grows by one cycle (75 of 96 in the specification's
                                        table) and the record FIFO's longest wait to 74 cycles.
 F2     remaining arithmetic paths      The repair margin and the top's ECO round at 6.666 ns.
+F3     top, rebuffer chains            The repair after the top's tree strung 23 rebuffer cells on the
+                                       cluster store's allocation into the scheduler (-1.06 ns at
+                                       global route, trial v01t). The repair after the chains' removal
+                                       and the repair at global route no longer buffer.
+S1     top, scan between tiles         Each tile's lock-up latch launches its scan_out on the falling
+                                       edge into the next tile's scan_in, half a period, -0.105 ns at
+                                       6.666 ns (trial v02). The functional SDC has no setup check on
+                                       it, since the input reaches only scan data inputs that scan_en
+                                       deselects (check-scan-inputs). The shift mode times it.
 =====  ==============================  ===============================================================
 
 What does not change: the tile's 20-cycle pair-to-result latency, the one-cycle
