@@ -44,3 +44,9 @@ w04,vtx_top,release 1.3 trial: top tree list with w01's views; rebuffer chain of
 w05,vtx_top,release 1.3 trial: rebuffer chains removed after the tree; global route 0.00 ns; stopped in the ECO round,,,,,,,w05_power.rst
 w06,vtx_tile,release 1.3 trial: RECOVER_POWER 100; stopped at global route with STA-0103,,,,,,,w05_power.rst
 r09,all,make signoff from a clean checkout of 0cbc4a5; release 1.3 (tile 23.253 mW; block 123.373 mW),0.213,0,0.059,0,0,311335,r09_release.rst
+m01,all,release 1.3 (r09) timed at 6.666 ns with sign-off's extraction; tile -0.310 (12 endpoints); top -0.391 (161 endpoints),-0.391,-30.93,0.059,,,,m01_150_measure.rst
+v01,vtx_tile,150 MHz trial: flow at 6.666 ns only; stopped before the top,0.109,0,,,,,v01_150_trials.rst
+v01t,vtx_top,150 MHz trial: SRAMs 0.25 ns early with release 1.3's tile views; rebuffer chain of 22 cells; stopped at global route,-1.060,-8.96,0.08,,,,v01_150_trials.rst
+v02,all,150 MHz trial: decoded read index and registered word decodes and result lanes; tile -0.305; top one miss between tiles' scan pins,-0.105,-0.105,0.042,,,,v01_150_trials.rst
+v03t,vtx_tile,150 MHz trial: repair margin 0.35 ns and input diodes after detailed placement with the decoded index; lane registers out of reach,0.088,0,,,,,v01_150_trials.rst
+pbD,vtx_tile,150 MHz trial: as v03t without the decoder; lane registers and diodes pass; 25.441 mW at 150 MHz,0.047,0,,,,,v01_150_trials.rst

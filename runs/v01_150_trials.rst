@@ -27,7 +27,9 @@ v03t   tile    R1, repair margin 0.35 ns, input diodes     +0.088 ns; diodes all
                after detailed placement, 4 threads         registers out of reach
 pbA-C  tile    placement only, pin band keep-out at 60%,   all three leave one or two pair lane
                15 um wide, or 15 um with no margin, R1     registers 3 to 14 um beyond 30 um
-pbD    tile    as v03t without R1, 4 threads               lane registers 166 of 166, diodes 156 of 156
+pbD    tile    as v03t without R1, 4 threads               +0.047 ns, cluster file read; lane registers
+                                                           166 of 166, diodes 156 of 156 within 10 um;
+                                                           25.441 mW at 150 MHz (sign-off's power)
 =====  ======  ==========================================  ==============================================
 
 The tile's worst path is the cluster file read in every trial. The decoder
