@@ -27,7 +27,8 @@ v03t   tile    R1, repair margin 0.35 ns, input diodes     +0.088 ns; diodes all
                after detailed placement, 4 threads         registers out of reach
 pbA-C  tile    placement only, pin band keep-out at 60%,   all three leave one or two pair lane
                15 um wide, or 15 um with no margin, R1     registers 3 to 14 um beyond 30 um
-pbD    tile    as v03t without R1, 4 threads               +0.047 ns, cluster file read; lane registers
+pbD    tile    as v03t without R1, 4 threads               +0.047 ns, cluster file read (sign-off: +0.187
+                                                           ns on the same path); lane registers
                                                            166 of 166, diodes 156 of 156 within 10 um;
                                                            25.441 mW at 150 MHz (sign-off's power)
 =====  ======  ==========================================  ==============================================
@@ -68,6 +69,12 @@ It is half a period from the lock-up latch, and it reached +0.197 ns at
 7.27 ns. Inside the tile ``scan_in`` reaches only scan data inputs whose
 enable is ``scan_en`` (``make check-scan-inputs``), so the functional SDC
 drops its setup check and the shift mode times it.
+
+The path classes matched sign-off exactly on r09 (run m01), but on pbD's
+tile they read the worst path 0.14 ns below sign-off's own timing of it
+(+0.047 against +0.187 ns, same database, the SPEF of ``make
+tile-abstract``). The cause was not found, so the trial figures above are
+the script's and sign-off's figures stand in the release record.
 
 The top of v02 coloured by unit is ``runs/top_units_v02.png``. Not judged in
 these trials: power, DRC, LVS, the own checks and the views.
