@@ -34,6 +34,15 @@ if { $::env(CHECK_PROPAGATED) } {
   set_propagated_clock [all_clocks]
 }
 
+# SCAN BETWEEN TILES
+# The functional SDC drops the setup check from a tile's scan_out to the next tile's scan_in, with -to at the
+# scan_in pin, where the path ends at a tile's view. In the flat design that pin lies inside the path, so the same
+# exception is given here with -through.
+if { $flat && [string match *_func.sdc $::env(CHECK_SDC)] } {
+  set_false_path -setup -through [get_pins -of_objects $tiles -filter "name =~ scan_out*"] \
+    -through [get_pins -of_objects $tiles -filter "name =~ scan_in*"]
+}
+
 # BOUNDARIES
 # Boundary k is the west edge of tile k, and the last one the east edge of the last tile.
 set boundaries {}
