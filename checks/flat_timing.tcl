@@ -36,11 +36,23 @@ if { $::env(CHECK_PROPAGATED) } {
 
 # SCAN BETWEEN TILES
 # The functional SDC drops the setup check from a tile's scan_out to the next tile's scan_in, with -to at the
-# scan_in pin, where the path ends at a tile's view. In the flat design that pin lies inside the path, so the same
-# exception is given here with -through.
+# scan_in pin, where the path ends at a tile's view. In the flat design that pin is hierarchical, so the same
+# exception is given here through the leaf pins that each scan input of tiles 1 onwards drives inside its tile.
 if { $flat && [string match *_func.sdc $::env(CHECK_SDC)] } {
-  set_false_path -setup -through [get_pins -of_objects $tiles -filter "name =~ scan_out*"] \
-    -through [get_pins -of_objects $tiles -filter "name =~ scan_in*"]
+  set scan_loads {}
+  foreach tile [lrange $tiles 1 end] {
+    foreach pin [get_pins -of_objects $tile -filter "name =~ scan_in*"] {
+      foreach load [get_pins -quiet -of_objects [get_nets [get_full_name $pin]] -filter "direction == input"] {
+        if { ![get_property $load is_hierarchical] } {
+          lappend scan_loads $load
+        }
+      }
+    }
+  }
+  if { [llength $scan_loads] == 0 } {
+    error "flat timing: no leaf load of the tiles' scan inputs"
+  }
+  set_false_path -setup -through $scan_loads
 }
 
 # BOUNDARIES
