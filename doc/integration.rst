@@ -6,21 +6,25 @@ cluster stream from the cluster finder on its west edge and sends one
 decision word per event to the trigger decision unit on its east edge. The
 block (``vtx_top``) is 3,123.36 x 1,088.64 um and holds two SRAM banks at
 each end and four hardened tiles (``vtx_tile``, 458.40 x 1,009.26 um) in a
-row between them. It runs on one clock, clk_core, at 137.5 MHz, and on one
-supply pair, VDD and VSS. The ports and their protocols are given in the
+row between them. It runs on one clock, clk_core, at 150 MHz or at 137.5 MHz
+(the two speed grades of one layout), and on one supply pair, VDD and VSS. The ports and their protocols are given in the
 interface document, and the formats in the specification.
 
 These notes are for the engineer who places the block in the chip. The
-figures name the run that made them. The databases are those of run r09,
-the ``make signoff`` run of release 1.3, in which the tile and the block
-are signed off. Section Open items lists the known weaknesses.
+figures name the run that made them. The databases are those of run r10,
+the ``make signoff`` run of release 1.4, in which the tile and the block
+are signed off at both speed grades. Section Open items lists the known
+weaknesses.
 
-Release 1.3 rebuilds both levels with smaller clock tree buffers, which
-lowers the block's power on the workload from 140.6 to 123.4 mW. The
-outline, the pins and the port budgets are those of release 1.2, and so is
-the function, with ``match_count`` in bits 6:5 of the decision word (see
-the specification, Decision word). Every layout database, view and netlist
-is new, so the chip must take all of release 1.3's.
+Release 1.4 rebuilds both levels for 6.666 ns, and the same layout is signed
+off at 6.666 ns (150 MHz) and at 7.27 ns (137.5 MHz). The outline, the pins,
+the port budgets in ns and the function are those of release 1.3, except
+that the block's latency from the last cluster word to the decision word is
+one cycle longer (73 cycles in the testbench, limit 96). Every layout
+database, view and netlist is new, so the chip must take all of release
+1.4's. A chip at 137.5 MHz takes the same views and the 137.5 MHz
+constraints (below). Release 1.3 remains the 137.5 MHz release of its own
+layout.
 
 Pins
 ----
@@ -58,23 +62,24 @@ own registers (tiles and SRAMs left out), in the functional mode.
 =============  ==============  ==============  ==============
 Level          Slow            Typical         Fast
 =============  ==============  ==============  ==============
-``vtx_top``    2.410 ns        1.513 ns        1.021 ns
-``vtx_tile``   1.600 ns        0.996 ns        0.662 ns
+``vtx_top``    2.421 ns        1.520 ns        1.023 ns
+``vtx_tile``   1.541 ns        0.961 ns        0.637 ns
 =============  ==============  ==============  ==============
 
-Both rows are from the sign-off of run r09. The block's row is 0.09 ns
-later at the slow corner than in release 1.2 (2.323 ns), and the tile's
-0.10 ns (1.496 ns), because the smaller tree buffers give more insertion.
-The ECO round delays the block's own tree to the tiles' mean register
-arrival.
+Both rows are from the sign-off of run r10 and hold at both speed grades.
+The block's row is 0.01 ns later at the slow corner than in release 1.3
+(2.410 ns), and the tile's 0.06 ns earlier (1.600 ns). The ECO round delays
+the block's own tree to the tiles' mean register arrival.
 
-* The block's port registers clock within 0.078 ns of that mean at every
-  corner (sign-off, run r09), inside the 2% of the period that the port
-  budgets assume.
+* The block's port registers clock within 0.059 ns of that mean at every
+  corner, and the tile's within 0.118 ns (sign-off, run r10), inside what
+  the port budgets allow.
 * Across every register of the block and the tiles, flat, the skew is
-  0.467 ns at the slow corner and 0.191 ns at the fast corner (limit
-  0.7 ns), and the latest register clocks 2.761 ns after the pin at the slow
-  corner (run r09, the project's flat clock check).
+  0.625 ns at the slow corner and 0.227 ns at the fast corner (limit
+  0.7 ns), and the latest register clocks 2.783 ns after the pin at the slow
+  corner (run r10, the project's flat clock check). The SRAMs are clocked
+  0.25 ns ahead of the registers around them, and the earliest clock pin is
+  that of result bank 0.
 * The Liberty views carry the tree inside their setup, hold and
   clock-to-output arcs, which count from the clk_core pin. The chip's tree
   must reach the block's clk_core pin earlier than the registers of the
@@ -131,16 +136,16 @@ Segment of one chain   Length (chains 0 to 3)
 west end               254, 255, 255, 255 flip-flops, then a
                        lock-up latch
 each tile              465 flip-flops, then a lock-up latch
-east end               366, 366, 367, 367 flip-flops
-whole chain            2,480, 2,481, 2,482, 2,482 flip-flops and
+east end               383, 384, 384, 384 flip-flops
+whole chain            2,497, 2,499, 2,499, 2,499 flip-flops and
                        5 lock-up latches
 =====================  ==========================================
 
-The flow stitches the east end's flip-flops, the five of the match count
-among them, into four bands (release 1.2's ECO had added those five to
-chains 2 and 3). The project's scan shift check shifted 128 to 130 bits
-through each chain of release 1.3's block, all of them right after the
-chain's length in shift cycles (run r09).
+The flow stitches the east end's flip-flops, the result packer's input
+registers of release 1.4 among them, into four bands. The project's scan
+shift check shifted 128 to 130 bits through each chain of release 1.4's
+block, all of them right after the chain's length in shift cycles (run
+r10).
 
 * Shift with ``scan_en`` high, ``test_mode`` high and ``rst_n`` high, at
   clk_core of at most 25 MHz (the shift mode of the SDC).
@@ -229,7 +234,10 @@ File in ``build/handoff/LEVEL``    Contents
                                    ``fast_1p32V_m40C``), on the netlist's names
 ``LEVEL_MODE_CORNER.sdc``          the mode's constraints at the block's ports,
                                    with the budgets counted from the clk_core
-                                   pin
+                                   pin, the functional mode at 150 MHz
+``LEVEL_func137_CORNER.sdc``       the functional constraints at 137.5 MHz, the
+                                   same but for the period and the reset's
+                                   bound of one period
 =================================  ==============================================
 
 The block's netlist instantiates ``vtx_tile`` and the two SRAMs, so a flat
@@ -253,8 +261,9 @@ times its shift mode with the same views, and are handed off as
 ``vtx_tile_all_CORNER.lib``. The tile's LEF that the block reads carries
 the pins' antenna areas, as the handed-off one does.
 
-The two modes give separate views of the block and of the tile. They differ
-in the period, in the arcs that case analysis removes (``rst_n`` has no arc
+The two modes give separate views of the block and of the tile. No arc of a
+view depends on the period, so the views serve both speed grades. The modes
+differ in the arcs that case analysis removes (``rst_n`` has no arc
 in the shift mode) and in the arcs of ``scan_en`` and ``test_mode``, which
 have none in either mode.
 

@@ -729,7 +729,9 @@ tile then gets its own branch from the clock port along the north corridor,
 and each SRAM a leaf buffer fed from the register tree next to it. Last, every
 group (the branch of each clock gate, each ungated leaf, each SRAM and each
 tile, the tile counted with the clock-pin-to-register latency of its timing
-view) is delayed to the latest group with delay cells. The west lock-up latches
+view) is delayed to the latest group with delay cells, each SRAM to 0.25 ns
+ahead of it, because the read takes 5.65 ns at the slow corner while the
+SRAMs' inputs have over 4 ns to spare. The west lock-up latches
 count with the flip-flops of their leaf. The placement estimate reads the
 top's register tree slower than the extraction does, so after routing the
 ECO round puts a buffer or delay cell at the head of each of the top's
@@ -816,6 +818,11 @@ tile, 150 MHz  26.4 mW    The 137.5 MHz goal at the same energy per cycle,
 block,         138.0 mW   126.5 x 150 / 137.5, on the same basis. The
 150 MHz                   137.5 MHz goals stay on the same layout.
 =============  =========  ==================================================
+
+Release 1.4 (run r10) is built for 6.666 ns and gives the tile 23.33 mW at
+137.5 MHz and 25.44 mW at 150 MHz, and the block 125.09 and 136.42 mW. The
+tile's larger repair margin, the packer's input registers and the repair at
+the shorter period took 1.7 mW from the block's room at 137.5 MHz.
 
 The cluster file's read multiplexers were looked at as well. Synthesis
 decodes the four index bits separately for every output bit, so the lowest
