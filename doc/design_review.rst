@@ -570,8 +570,9 @@ Status
   0.614 / 0.248 ns (runs r03 and r06).
 * R26: no gate shape over a ratio of 220 (10 flagged up to 220), from six
   at 601 (runs r03 and r06). In run r09 six gates are at 238 again, because
-  the diode of ``bc_in_word[28]`` was legalized 49 um from its gate; the
-  README lists it as open.
+  the diode of ``bc_in_word[28]`` was legalized 49 um from its gate. In
+  run r10, with the diodes placed after detailed placement and held within
+  10 um of their gates, none is over 220 (4 flagged up to 220).
 * R27: the west edge of tile 0 agrees within 0.009 ns for setup; it read
   0.138 ns kind without the buffers and 0.087 ns with two of four (runs
   r03, r04 and r06).
@@ -610,3 +611,25 @@ Status
 * R46: the block is at 123.37 mW against its goal of 126.5 mW (run r09).
 * R47: the tile's port registers lie within 0.167 ns of the mean, and
   every tile edge has at least 0.21 ns of slack flat (run r09).
+* R48: the bench's latency reads 73 cycles, and sign-off at 6.666 ns passes
+  with no failing tile-edge path into the east end (run r10).
+* R49: the flat clock check reads 0.625 ns of skew at the slow corner (limit
+  0.7 ns), the earliest pin the SRAM of result bank 0, and sign-off passes
+  setup and hold at both grades with the SRAMs 0.25 ns ahead (run r10).
+* R50: sign-off's power at 150 MHz runs the workload at 6.666 ns: tile
+  25.44 mW, block 136.42 mW (run r10).
+* R51: ``make signoff`` printed SIGNOFF PASS for all four configurations
+  (run r10).
+* R52: the tile's port registers clock within 0.118 ns of the mean at the
+  slow corner and 0.054 ns at the fast one (run r10), inside the 0.176 and
+  0.147 ns that the budgets cover. The flat timing check fails on the
+  views' accuracy at tile 0's scan input and the broadcast inputs of tiles 1
+  to 3 (0.049 to 0.080 ns against 0.04 ns, run r10), listed in the README.
+* R53: the intake's flip-flop count is unchanged, equivalence, mutants (30
+  of 30, 20 of 20) and coverage pass (run r10).
+* R54: both grades' power figures on the one layout are in the ratio of
+  the periods, and both goals are met (run r10).
+* R55: the specification has its Speed grades section, and ``make handoff``
+  writes ``LEVEL_func137_CORNER.sdc`` beside the 150 MHz constraints (run
+  r10).
+* R56: the closure plan explains the two classes.

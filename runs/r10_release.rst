@@ -77,4 +77,21 @@ clocked 0.25 ns ahead of its group, and latest tile 2's lock-up latch.
 Largest insertion 2.783 ns (limit 4.6 ns). Chains of 2,497, 2,499, 2,499
 and 2,499 flip-flops shift 128 to 130 bits right.
 
+Strict antenna deck on the block's GDS (``make check-antenna-strict``, 15
+minutes)::
+
+    NOTE 22 markers at 4 gates, 4 of them at ratios up to 220
+    PASS 0 gates over a cumulative ratio of 220
+    antenna_strict: PASS
+
+Release 1.3 had six gates at 238, the input buffer of ``bc_in_word[28]`` in
+tiles 1 to 3. The tile's input diodes now stand within 6.24 um of their
+gates (``make check-input-diodes``; 56 were beyond 10 um in release 1.3).
+
+``make power-report`` adds up at both grades (tile 23.328 and 25.441 mW,
+block 125.086 and 136.418 mW, each within 0.0001 mW). At 137.5 MHz the
+block is the top's own cells 19.574 mW, the SRAMs 12.202 mW and
+4 x 23.328 mW of tiles; the top's cells took 18.2 mW in release 1.3. Idling
+after reset at 6.666 ns the block takes 22.64 mW (``checks/idle_power.py``).
+
 Pictures: ``runs/tile_routed_r10.png`` and ``runs/top_units_r10.png``.
