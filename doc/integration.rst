@@ -98,7 +98,8 @@ The port budgets are those of the interface document (Port timing). The SDC
 views restate them counted from the clock edge at the clk_core pin at each
 corner, by adding the clock arrival at the register from which the budgets
 count. For example, at the slow corner a ``cl_data`` bit of the functional
-mode may arrive up to 5.430 ns after the clock edge at clk_core (run r09).
+mode may arrive up to 5.442 ns after the clock edge at clk_core at either grade
+(run r10), since the budgets do not scale with the period.
 
 Reset
 -----
@@ -171,18 +172,19 @@ the TopMetal2 straps.
 =====================================  ======================  ==========
 Figure                                 Value                   Run
 =====================================  ======================  ==========
-static IR drop of the block, VDD/VSS   0.25% / 0.22%           r09
-static IR drop of a tile, VDD/VSS      0.34% / 0.29%           r09
-power of the block, workload run       123.4 mW                r09
-current of the block at 1.20 V         102.8 mA                r09
-power of one tile, workload run        23.25 mW                r09
-power of the block idling after reset  20.3 mW                 r09
+static IR drop of the block, 150 MHz   0.31%                   r10
+static IR drop of a tile, 150 MHz      0.29%                   r10
+power of the block, workload, 150 MHz  136.4 mW                r10
+power of the block, 137.5 MHz          125.1 mW                r10
+current of the block at 1.20 V         113.7 mA at 150 MHz     r10
+power of one tile, 150 / 137.5 MHz     25.44 / 23.33 mW        r10
+power of the block idling, 150 MHz     22.6 mW                 r10
 =====================================  ======================  ==========
 
 The power is sign-off's figure at the typical corner (1.20 V, 25 C) on the
 testbench's workload run, with each tile counted at its own run's power.
-The current is that power divided by the supply. Release 1.2's block took
-140.6 mW (run r08). The idle figure is the block with the clock running and
+The current is that power divided by the supply. Release 1.3's block took
+123.4 mW at 137.5 MHz (run r09). The idle figure is the block with the clock running and
 no input words after reset, from a simulation of the routed block
 (``make power-report``); the clock network takes most of it.
 
@@ -326,7 +328,7 @@ check (``make check-flat-timing``), which times the block twice at every
 tile edge, once flat and once with the tiles' views, and requires the two
 worst slacks to agree within 0.04 ns.
 
-Every view passes (``make handoff`` on the databases of run r09, summary in
+Every view passes (``make handoff`` on the databases of run r10, summary in
 ``build/handoff/readback.txt``). The setup, hold and clock tree arcs agree
 to 0.00001 ns. The largest difference of each view is that of a
 clock-to-output arc, read between the table's load points.
@@ -334,12 +336,12 @@ clock-to-output arc, read between the table's load points.
 ==========  =============  ==========================================
 Level       Corner         Largest difference, func, shift and all
 ==========  =============  ==========================================
-vtx_tile    slow           0.0053 ns
-vtx_tile    typical        0.0028 ns
-vtx_tile    fast           0.0014 ns
-vtx_top     slow           0.0049 ns
-vtx_top     typical        0.0031 ns
-vtx_top     fast           0.0022 ns
+vtx_tile    slow           0.0037 ns
+vtx_tile    typical        0.0029 ns
+vtx_tile    fast           0.0021 ns
+vtx_top     slow           0.0051 ns
+vtx_top     typical        0.0025 ns
+vtx_top     fast           0.0020 ns
 ==========  =============  ==========================================
 
 A tile view holds 1,254 arcs in the functional mode and in the view of both
@@ -358,25 +360,30 @@ arcs, and a view cut off after 600 lines failed as unreadable. The view as
 Open items
 ----------
 
-Both levels are signed off (SIGNOFF PASS vtx_tile and SIGNOFF PASS
-vtx_top, run r09), and the project's own checks pass on the block of
-release 1.3. These weaknesses are known:
+Both levels are signed off at both speed grades (SIGNOFF PASS for
+``vtx_tile``, ``vtx_tile_150``, ``vtx_top`` and ``vtx_top_150``, run r10).
+These weaknesses are known:
 
+* The project's flat timing check fails on release 1.4. The tile views read
+  the west end's scan path into tile 0 0.049 ns kinder than flat timing, and
+  the broadcast paths into tiles 1 to 3 0.076 to 0.080 ns harsher, against
+  the 0.04 ns that the specification allows. Every such path has over
+  0.7 ns of slack at 150 MHz (run r10).
 * The tile views' setup and hold constraints and clock tree arcs are
   scalars, measured with the edge of the tile SDC's ``sg13g2_buf_2`` at
-  each input and an ideal edge at the clock pin. The block's reading of
-  every tile edge agrees with flat timing within 0.023 ns (run r09), but
-  an input driven much slower than a buffer would read kind.
-* The tiles' mean register arrival lies 0.009 ns before to 0.114 ns after
-  the block's own flip-flops at the slow corner (run r09), within the skew
-  limit.
+  each input and an ideal edge at the clock pin, so an input driven much
+  slower than a buffer would read kind.
+* The functional constraints have no setup check from one tile's scan_out
+  to the next tile's scan_in, a half-period path from a lock-up latch that
+  only shifting uses. The shift constraints time it.
+* The block's hold slack is +0.014 ns in the shift mode and +0.052 ns in
+  the functional mode at the fast corner (run r10).
+* The tiles' mean register arrival lies 0.003 to 0.129 ns after the block's
+  own flip-flops at the slow corner (run r10), within the skew limit.
 * The block's power counts each tile at the tile's own workload run, which
   issues more pairs and passes fewer results than the block's workload
-  gives each tile, so the tiles' share is an estimate.
-* A stricter reading of the kit's antenna deck, which counts a diode only
-  where the gate's own metal reaches it, finds six gates in the tiles at a
-  ratio of 238 (limit 200): the input buffer of ``bc_in_word[28]`` in tiles
-  1 to 3. The kit's deck and the block's sign-off pass (run r09).
+  gives each tile. In the block's workload the block takes 128.3 mW at
+  150 MHz (``make power-workload``, run r10).
 * The LEF gives no metal area for the block's own wires at its pins.
 * Metal density has not been checked, because the block's GDS carries no
   metal fill. The chip's fill covers it.

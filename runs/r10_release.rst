@@ -94,4 +94,27 @@ block is the top's own cells 19.574 mW, the SRAMs 12.202 mW and
 4 x 23.328 mW of tiles; the top's cells took 18.2 mW in release 1.3. Idling
 after reset at 6.666 ns the block takes 22.64 mW (``checks/idle_power.py``).
 
+``make power-workload`` at 6.666 ns, the flat routed block in the top's
+whole workload (5,513 cycles, 17 minutes), beside sign-off's figure with
+every tile at the tile bench's::
+
+    POWER top cells                 20.872 mW  21.347 mW     -2.2 %
+    POWER SRAMs                     13.207 mW  13.307 mW     -0.8 %
+    POWER tile g_tile[0].u_tile     24.611 mW  25.441 mW     -3.3 %
+    POWER tile g_tile[3].u_tile     22.518 mW  25.441 mW    -11.5 %
+    POWER tiles                     94.266 mW 101.764 mW     -7.4 %
+    POWER block                    128.341 mW 136.418 mW     -5.9 %
+
+Release 1.3's layout gave 116.17 mW at 7.27 ns against sign-off's 123.37 mW
+(``CLK_CORE_PERIOD_NS=7.27``, on run r09's build). Neither figure has a
+target.
+
+The four release runs (``signoff run signoff/NAME.toml --release --out
+build/signoff/NAME.release``) passed: SIGNOFF PASS vtx_tile (28),
+vtx_tile_150 (28), vtx_top (30) and vtx_top_150 (30). ``make handoff``
+(38 minutes) gave HANDOFF READBACK PASS, every view within 0.0051 ns, and
+wrote the functional constraints at both periods
+(``LEVEL_func_CORNER.sdc`` at 150 MHz, ``LEVEL_func137_CORNER.sdc`` at
+137.5 MHz).
+
 Pictures: ``runs/tile_routed_r10.png`` and ``runs/top_units_r10.png``.

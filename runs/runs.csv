@@ -50,3 +50,4 @@ v01t,vtx_top,150 MHz trial: SRAMs 0.25 ns early with release 1.3's tile views; r
 v02,all,150 MHz trial: decoded read index and registered word decodes and result lanes; tile -0.305; top one miss between tiles' scan pins,-0.105,-0.105,0.042,,,,v01_150_trials.rst
 v03t,vtx_tile,150 MHz trial: repair margin 0.35 ns and input diodes after detailed placement with the decoded index; lane registers out of reach,0.088,0,,,,,v01_150_trials.rst
 pbD,vtx_tile,150 MHz trial: as v03t without the decoder; lane registers and diodes pass; 25.441 mW at 150 MHz,0.047,0,,,,,v01_150_trials.rst
+r10,all,make signoff from a clean checkout of edd28bb; release 1.4; four sign-offs pass; flat timing own check fails (tile 25.441 / 23.328 mW; block 136.418 / 125.086 mW at 150 / 137.5 MHz),0.111,0,0.014,0,0,317683,r10_release.rst
