@@ -664,27 +664,44 @@ in a session with that corner's libraries only. Its clock-to-output tables
 and clock tree arcs are measured at the tile without derates, because the top
 derates them as it reads them. Its setup and hold constraints are measured
 with the tile's own 5% derates, because the top applies no derate to a
-constraint. Before the top reads a view, the tile is timed flat at that corner
-with the same extraction and SDC, and the view is rejected when an arc differs
+constraint.
+
+At the top neither the clock nor the data reach a tile with the edge that the
+tile's own SDC gives (an ideal clock, an sg13g2_buf_2 at each input). Run r10
+measured 0.08 ns at the tiles' clock pins and up to 0.79 ns at the first gate
+behind a tile input at the slow corner. So the view's tables are indexed by
+the edges that the top applies:
+
+==================  ==========================================  ==========================
+Arc                 Indexes                                     Points
+==================  ==========================================  ==========================
+Clock-to-output     clock pin edge, load                        0.02, 0.08, 0.2 ns by the
+                                                                seven loads of the view
+Setup and hold      clock pin edge, data pin edge               0.02, 0.08, 0.2 ns by
+                                                                0.02, 0.1, 0.3, 0.8 ns
+Clock tree          none, from an ideal edge                    one value
+==================  ==========================================  ==========================
+
+The timer looks a delay table up at the load on the net plus the output
+pin's own capacitance, which is the tile's wire to the pin. That wire is
+already in each measured delay, so every load index of an output is the load
+at which it was measured plus the pin's capacitance. Before the top reads a
+view, the tile is timed flat at that corner with the same extraction and SDC
+at every point of every table, and the view is rejected when a point differs
 from flat timing by more than:
 
-* 0.002 ns for a setup, hold or clock tree arc. These are scalar arcs, written
-  to 10 fs, so the limit leaves room for rounding only.
-* 0.010 ns for a clock-to-output arc. Its table is looked up between load
-  points at the load of the flat session, and the lookup is linear between
-  points on a curve that is not, which was 0.0043 ns at most at the slow
-  corner on the tile of release 1.0.
+* 0.002 ns for a setup, hold or clock tree arc, which leaves room for the
+  rounding of values written to 10 fs.
+* 0.010 ns for a clock-to-output arc, for the same rounding and the
+  repeated extraction of the tile at each load.
 
 The top's worst slack through each tile edge (the west end into tile 0, each
 tile into the next, the last tile into the east end), with the tiles by their
 views, must agree with the flat design's within 0.04 ns at the slow corner
 (setup) and the fast corner (hold), in both modes. The difference is made of
-the view's own error above and of what a scalar arc cannot follow: the edge
-rate of the top's clock at the tile's clock pin and of each data input, and
-the edge at a tile output, which the view gives for a load lumped at the pin
-where the top spreads it along its wire. On the databases of release 1.0 the
-last one alone read an output 0.031 ns later in the view than in the flat
-design. Every tile input is driven by a buffer, as the tile's SDC assumes.
+the interpolation between table points and of the wires that the view lumps
+at its pins: a tile output's load and the tile's clock net, which the top
+spreads along its wire.
 
 Clocking and test
 -----------------

@@ -50,22 +50,51 @@ if {![info exists classes($level)]} { error "path_classes: no classes for $level
 foreach lib $::env(PC_LIBS) { read_liberty $lib }
 read_db $::env(PC_ODB)
 set routed [expr {[info exists ::env(PC_SPEF)] && $::env(PC_SPEF) ne ""}]
+if {$routed} { set spef [file normalize $::env(PC_SPEF)] }
+
+# PARASITICS
+# The tree builder escapes the slashes in the names of the gated clocks' buffers and nets
+# (clkbuf_0_u_scale\/stage_clk\[1\]), and sign-off extracts a copy of the layout in which they are plain. They are
+# renamed here too, or the SPEF misses these nets and the gated trees time without their wires.
+if {$routed} {
+  foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+    if {[regsub -all {\\/} [$object getName] / plain]} { $object rename $plain }
+  }
+}
+
+# Sign-off's SPEF names its own hierarchy divider. The reader only warns about names that it cannot find, and a
+# net that it found with a load that it did not is partly annotated, so the script stops on any such net.
+proc read_parasitics {spef} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef $spef
+  sta::set_path_divider /
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "path_classes: cannot read report_parasitic_annotation: $text"
+  }
+  if {$partial > 0} { error "path_classes: $partial nets are partly annotated from $spef" }
+}
+
+# The SPEF is read before the SDC, so that at_mean_arrival picks its reference register from the routed tree's
+# latencies, and again after it, because the SDC's arrival requests keep the nets' reduced models from before the
+# port loads.
+if {$routed} { read_parasitics $spef }
+
+# CONSTRAINTS
 # The SDCs name their neighbours from the project's root.
 cd [file join [file dirname [file normalize [info script]]] .. ..]
-# With a built tree the port budgets count from the registers' mean clock arrival, as at sign-off.
 set ::clock_tree_built $routed
 read_sdc $::env(PC_SDC)
-# As sign-off times: on-chip variation, recovery and removal, and the parasitics read after the SDC, whose arrival
-# requests would otherwise keep the nets' reduced models from before the port loads.
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 if {$routed} {
-  set_propagated_clock [all_clocks]
-  # Sign-off's SPEF names its own hierarchy divider.
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(PC_SPEF)] 1]
-  read_spef $::env(PC_SPEF)
-  sta::set_path_divider /
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} { set_propagated_clock $clock }
+  }
+  read_parasitics $spef
 } else {
   # Unbuffered, the reset synchronizers' paths would hide every other path into the same registers.
   set synchronizers [get_cells -quiet {u_reset_sync/* u_west_reset/* u_east_reset/*}]

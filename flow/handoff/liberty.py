@@ -111,18 +111,35 @@ def pins(cell):
     return found
 
 
-def lookup(table, load):
-    """A table's value at a load, linear between its points and along the end segments beyond them."""
+def interpolate(index, values, point):
+    """Linear between the points of one index, and along the end segments beyond them."""
+    if len(index) != len(values) or len(index) < 2:
+        raise LibertyError(f"{len(index)} index points and {len(values)} values")
+    segment = 0
+    while segment < len(index) - 2 and point > index[segment + 1]:
+        segment += 1
+    low, high = index[segment], index[segment + 1]
+    return values[segment] + (values[segment + 1] - values[segment]) * (point - low) / (high - low)
+
+
+def lookup(table, *point):
+    """A table's value at a point (one coordinate for each of its indexes), as the timer interpolates it: linear
+    between its points and along the end segments beyond them; a scalar table ignores the point."""
     values = numbers(table.attributes["values"])
     if "index_1" not in table.attributes:
         if len(values) != 1:
             raise LibertyError(f"{table.kind}: {len(values)} values without an index")
         return values[0]
-    index = numbers(table.attributes["index_1"])
-    if len(index) != len(values) or len(index) < 2:
-        raise LibertyError(f"{table.kind}: {len(index)} index points and {len(values)} values")
-    segment = 0
-    while segment < len(index) - 2 and load > index[segment + 1]:
-        segment += 1
-    low, high = index[segment], index[segment + 1]
-    return values[segment] + (values[segment + 1] - values[segment]) * (load - low) / (high - low)
+    first = numbers(table.attributes["index_1"])
+    if "index_2" not in table.attributes:
+        if len(point) != 1:
+            raise LibertyError(f"{table.kind}: a table of one index looked up at {len(point)} coordinates")
+        return interpolate(first, values, point[0])
+    second = numbers(table.attributes["index_2"])
+    if len(point) != 2:
+        raise LibertyError(f"{table.kind}: a table of two indexes looked up at {len(point)} coordinates")
+    if len(values) != len(first) * len(second):
+        raise LibertyError(f"{table.kind}: {len(values)} values for {len(first)} by {len(second)} index points")
+    rows = [interpolate(second, values[row * len(second):(row + 1) * len(second)], point[1])
+            for row in range(len(first))]
+    return interpolate(first, rows, point[0])

@@ -40,13 +40,15 @@ def nominal(path):
 
 
 def model_arcs(view, cell_name):
-    """{(check, port, transition, edge): value} of the view, and the load of each output for its tables."""
+    """The view's setup, hold and clock tree arcs as {(check, port, transition, edge): table}, its delay tables as
+    {(port, transition, edge): table}, and each output's own capacitance, which the timer adds to the load."""
     library = liberty.parse(Path(view).read_text())
     cells = [cell for cell in library.children("cell") if cell.name() == cell_name]
     if len(cells) != 1:
         raise liberty.LibertyError(f"{len(cells)} cells named {cell_name}")
-    arcs, tables = {}, {}
+    arcs, tables, capacitance = {}, {}, {}
     for pin in liberty.pins(cells[0]):
+        capacitance[pin.name()] = float(pin.attributes.get("capacitance", "0"))
         for timing in pin.children("timing"):
             kind = timing.attributes.get("timing_type")
             if kind in CHECKS:
@@ -55,7 +57,7 @@ def model_arcs(view, cell_name):
                     transition = {"rise_constraint": "rise", "fall_constraint": "fall"}.get(table.kind)
                     if transition is None:
                         raise liberty.LibertyError(f"{pin.name()}: {kind} with a {table.kind} table")
-                    arcs[(check, pin.name(), transition, edge)] = liberty.lookup(table, 0.0)
+                    arcs[(check, pin.name(), transition, edge)] = table
             elif kind in DELAYS:
                 for table in timing.groups:
                     transition = {"cell_rise": "rise", "cell_fall": "fall"}.get(table.kind)
@@ -68,10 +70,10 @@ def model_arcs(view, cell_name):
                     transition = {"cell_rise": "rise", "cell_fall": "fall"}.get(table.kind)
                     if transition is None:
                         raise liberty.LibertyError(f"{pin.name()}: {kind} with a {table.kind} table")
-                    arcs[(TREES[kind], pin.name(), transition, "-")] = liberty.lookup(table, 0.0)
+                    arcs[(TREES[kind], pin.name(), transition, "-")] = table
             else:
                 raise liberty.LibertyError(f"{pin.name()}: timing type {kind} is not read back")
-    return library, arcs, tables
+    return library, arcs, tables, capacitance
 
 
 def port_loads(sdc):
@@ -108,7 +110,7 @@ def main():
         report(False, "missing inputs: " + " ".join(missing))
         finish(label, None)
     try:
-        library, arcs, tables = model_arcs(args.view, args.cell)
+        library, arcs, tables, capacitance = model_arcs(args.view, args.cell)
     except (liberty.LibertyError, KeyError, ValueError) as error:
         report(False, f"{args.view}: {error}")
         finish(label, None)
@@ -122,8 +124,15 @@ def main():
     log = args.work / f"{label}.log"
     constraints = args.work / f"{label}.sdc"
     constraints.unlink(missing_ok=True)
+    # Every load point of the view's delay tables, less the pin's own capacitance that each index includes
+    table_loads = set()
+    for (port, _, _), table in tables.items():
+        if "index_2" in table.attributes:
+            table_loads.update(round(value - capacitance.get(port, 0.0), 5)
+                               for value in liberty.numbers(table.attributes["index_2"]))
     environment = dict(os.environ, HANDOFF_ODB=args.odb, HANDOFF_LIBS=args.libs, HANDOFF_SDC=args.sdc,
-                       HANDOFF_SPEF=args.spef, HANDOFF_CONSTRAINTS=str(constraints))
+                       HANDOFF_SPEF=args.spef, HANDOFF_CONSTRAINTS=str(constraints),
+                       HANDOFF_LOADS=" ".join(f"{load:.5f}" for load in sorted(table_loads)))
     threads = os.environ.get("HANDOFF_THREADS", "3")
     try:
         result = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", threads, "-exit",
@@ -147,11 +156,12 @@ def main():
             report(False, f"flat path end that the view cannot model: {line[6:]}")
         elif line.startswith("ARC "):
             fields = line.split()
-            if len(fields) != 6:
+            if len(fields) != 8:
                 report(False, f"unread line of the flat session: {line}")
                 continue
-            check, port, transition, edge, value = fields[1:]
-            flat[(check, port, transition, edge)] = float(value)
+            # The edge rates at the clock pin and at the data pin of the point, "-" where the arc has none
+            check, port, transition, edge, clock_slew, data_slew, value = fields[1:]
+            flat[(check, port, transition, edge, clock_slew, data_slew)] = float(value)
     unannotated = re.findall(r"Found (\d+) unannotated drivers", output)
     print(f"NOTE {unannotated[0] if unannotated else 'no count of'} drivers without parasitics in the flat session")
 
@@ -166,29 +176,54 @@ def main():
                + (f", and {len(clocked)} clocked paths in the flat design" if clocked else ""))
 
     # COMPARISON
+    # Every point that the flat session measured is looked up in the view as the timer looks it up: constraints at
+    # the edge rates of the clock and the data pin, clock-to-output at the clock pin's edge rate and each load of the
+    # tables plus the pin's own capacitance, clock tree arcs as they stand. Every arc of the view must have points.
     loads = port_loads(constraints)
     compared = []
-    for (port, transition, edge), table in tables.items():
-        if port not in loads:
-            report(False, f"{port}: no load in the mode's SDC to read its delay table at")
-            continue
-        for side in ("max", "min"):
-            arcs[(f"clock_to_output_{side}", port, transition, edge)] = liberty.lookup(table, loads[port])
-    for key in sorted(set(arcs) | set(flat)):
-        check, port, transition, edge = key
-        name = f"{check} {port} {transition}" + ("" if edge == "-" else f" clock {edge}")
-        if key not in flat:
-            report(False, f"{name}: the view has an arc of {arcs[key]:.5f} ns and the flat design no path")
-            continue
-        if key not in arcs:
-            report(False, f"{name}: the flat design has a path of {flat[key]:.5f} ns and the view no arc")
-            continue
-        tolerance = args.delay_tolerance if check.startswith("clock_to_output") else args.tolerance
-        difference = abs(arcs[key] - flat[key])
-        compared.append((difference, name))
-        if difference > tolerance:
-            report(False, f"{name}: view {arcs[key]:.5f} ns, flat {flat[key]:.5f} ns, "
-                   f"difference {difference:.5f} ns over {tolerance} ns")
+    points = {}
+    for key in flat:
+        check, port, transition, edge, clock_slew, data_slew = key
+        points.setdefault((check, port, transition, edge), []).append(key)
+    expected = set(arcs) | {(f"clock_to_output_{side}", port, transition, edge)
+                            for (port, transition, edge) in tables for side in ("max", "min")}
+    for arc in sorted(expected - set(points)):
+        report(False, f"{' '.join(arc)}: the view has an arc and the flat design no path")
+    for arc in sorted(points):
+        check, port, transition, edge = arc
+        for key in points[arc]:
+            clock_slew, data_slew = key[4], key[5]
+            name = f"{check} {port} {transition}" + ("" if edge == "-" else f" clock {edge}") \
+                + ("" if clock_slew == "-" else f" at clock edge {clock_slew}") \
+                + ("" if data_slew == "-" else f" and load {data_slew}" if check.startswith("clock_to_output")
+                   else f" and data edge {data_slew}")
+            try:
+                if check.startswith("clock_to_output"):
+                    if (port, transition, edge) not in tables:
+                        report(False, f"{name}: the flat design has a path of {flat[key]:.5f} ns and the view no arc")
+                        continue
+                    load = loads.get(port) if data_slew == "-" else float(data_slew)
+                    if load is None:
+                        report(False, f"{port}: no load in the mode's SDC to read its delay table at")
+                        continue
+                    value = liberty.lookup(tables[(port, transition, edge)], float(clock_slew),
+                                           load + capacitance.get(port, 0.0))
+                elif arc not in arcs:
+                    report(False, f"{name}: the flat design has a path of {flat[key]:.5f} ns and the view no arc")
+                    continue
+                elif clock_slew == "-":
+                    value = liberty.lookup(arcs[arc])
+                else:
+                    value = liberty.lookup(arcs[arc], float(clock_slew), float(data_slew))
+            except liberty.LibertyError as error:
+                report(False, f"{name}: {error}")
+                continue
+            tolerance = args.delay_tolerance if check.startswith("clock_to_output") else args.tolerance
+            difference = abs(value - flat[key])
+            compared.append((difference, name))
+            if difference > tolerance:
+                report(False, f"{name}: view {value:.5f} ns, flat {flat[key]:.5f} ns, "
+                       f"difference {difference:.5f} ns over {tolerance} ns")
     worst_delay = max([item for item in compared if item[1].startswith("clock_to_output")], default=None)
     worst_check = max([item for item in compared if not item[1].startswith("clock_to_output")], default=None)
     print(f"NOTE {len(compared)} arcs compared; largest difference of setup, hold and clock tree arcs "

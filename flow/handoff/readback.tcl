@@ -2,10 +2,11 @@ source flow/handoff/session.tcl
 
 load_design $::env(HANDOFF_ODB) $::env(HANDOFF_LIBS)
 
-# MODE WITHOUT PORT BUDGETS
+# MODE WITHOUT PORT BUDGETS OR DRIVERS
 # The model's arcs count from the clock edge at the clk_core pin, so the SDC's budgets are held back while it is
 # read and every port is timed from or to that edge instead. A delay with a reference pin cannot be removed later.
-drop_clock_drivers
+# The SDC's driving cells are held back as well: every port is timed at each edge rate of the view's tables.
+drop_port_drivers
 rename ::set_input_delay ::set_input_delay_of_sdc
 rename ::set_output_delay ::set_output_delay_of_sdc
 proc ::set_input_delay { args } {}
@@ -42,65 +43,41 @@ proc ns { seconds } {
   format %.5f [expr { $seconds * 1e9 }]
 }
 
-# Delay of the SDC's driving cell at an input, in seconds: the earliest arrival at a gate on the port's net, since
-# the port's own vertex arrives at the input delay and the wire to the nearest gate is short
-proc driver_delay { port transition side } {
-  set found ""
-  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set load [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if { $load eq "" } {
-      continue
-    }
-    set time [get_property $load arrival_${side}_${transition}]
-    if { $time ne "" && $time ne "INF" && $time ne "-INF" && ($found eq "" || $time < $found) } {
-      set found $time
-    }
-  }
-  if { $found eq "" } {
-    error "no arrival at a gate on input [get_full_name $port]"
-  }
-  return [expr { $found * 1e-9 }]
-}
-
 # INPUTS
-# Setup margin is the period less the slack, hold margin the negative hold slack, both from the port's own edge.
-# The SDC's driving cell gives each input its edge rate, but its delay is taken out of the margin, since at the chip
-# the driving cell's delay is part of the path to the pin (run r03: 0.099 ns on a tile's scan input).
-foreach port $inputs {
-  set name [get_full_name $port]
-  foreach transition {rise fall} {
-    foreach {side check} {max setup min hold} {
-      set worst {}
-      foreach path_end [find_timing_paths -${transition}_from $port -path_delay $side -group_path_count 100000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        if { [$path_end is_path_delay] } {
-          puts "BOUNDED $name $transition $side [get_full_name [$path_end pin]]"
-          continue
+# Setup margin is the period less the slack, hold margin the negative hold slack, both from the port's own edge,
+# at each pair of edge rates at the clock pin and at the data pins (::view_clock_slews, ::view_data_slews).
+foreach clock_slew $::view_clock_slews {
+  foreach data_slew $::view_data_slews {
+    set_view_edges $clock_slew $data_slew $inputs
+    foreach port $inputs {
+      set name [get_full_name $port]
+      foreach transition {rise fall} {
+        foreach {side check} {max setup min hold} {
+          set worst {}
+          foreach path_end [find_timing_paths -${transition}_from $port -path_delay $side -group_path_count 100000 \
+                              -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            if { [$path_end is_path_delay] } {
+              puts "BOUNDED $name $transition $side [get_full_name [$path_end pin]]"
+              continue
+            }
+            if { ![$path_end is_check] } {
+              puts "OTHER $name $transition $side [$path_end check_role] [get_full_name [$path_end pin]]"
+              continue
+            }
+            set edge [edge_name $path_end]
+            set slack [$path_end slack]
+            set margin [expr { $side eq "max" ? $period * 1e-9 - $slack : -$slack }]
+            if { $edge eq "fall" } {
+              set margin [expr { $side eq "max" ? $margin - $period * 0.5e-9 : $margin + $period * 0.5e-9 }]
+            }
+            if { ![dict exists $worst $edge] || $margin > [dict get $worst $edge] } {
+              dict set worst $edge $margin
+            }
+          }
+          dict for {edge margin} $worst {
+            puts "ARC $check $name $transition $edge $clock_slew $data_slew [ns $margin]"
+          }
         }
-        if { ![$path_end is_check] } {
-          puts "OTHER $name $transition $side [$path_end check_role] [get_full_name [$path_end pin]]"
-          continue
-        }
-        set edge [edge_name $path_end]
-        set slack [$path_end slack]
-        set margin [expr { $side eq "max" ? $period * 1e-9 - $slack : -$slack }]
-        if { $edge eq "fall" } {
-          set margin [expr { $side eq "max" ? $margin - $period * 0.5e-9 : $margin + $period * 0.5e-9 }]
-        }
-        if { ![dict exists $worst $edge] || $margin > [dict get $worst $edge] } {
-          dict set worst $edge $margin
-        }
-      }
-      if { [dict size $worst] } {
-        set driver [driver_delay $port $transition $side]
-      }
-      dict for {edge margin} $worst {
-        set margin [expr { $side eq "max" ? $margin - $driver : $margin + $driver }]
-        puts "ARC $check $name $transition $edge [ns $margin]"
       }
     }
   }
@@ -110,20 +87,31 @@ foreach port $inputs {
 set_timing_derate -early 1.0 -cell_delay -net_delay
 set_timing_derate -late 1.0 -cell_delay -net_delay
 # The model holds one delay for each launch edge, which serves both setup and hold at the chip, so the earliest
-# arrival is compared with it as well as the latest.
-foreach port $outputs {
-  set name [get_full_name $port]
-  foreach transition {rise fall} {
-    foreach edge {rise fall} {
-      foreach side {max min} {
-        set path_ends [find_timing_paths -${edge}_from $clock -${transition}_to $port -path_delay $side \
-                         -group_path_count 1 -endpoint_path_count 1]
-        foreach path_end $path_ends {
-          set delay [$path_end data_arrival_time]
-          if { $edge eq "fall" } {
-            set delay [expr { $delay - $period * 0.5e-9 }]
+# arrival is compared with it as well as the latest, at each edge rate of the clock pin. The read-back gives the
+# loads of the view's tables (HANDOFF_LOADS), and the measuring session takes the SDC's load alone ("-").
+set loads [expr { [info exists ::env(HANDOFF_LOADS)] ? $::env(HANDOFF_LOADS) : "-" }]
+foreach load $loads {
+  if { $load ne "-" } {
+    set_load $load $outputs
+    read_parasitics $::env(HANDOFF_SPEF)
+  }
+  foreach clock_slew $::view_clock_slews {
+    set_view_edges $clock_slew "" {}
+    foreach port $outputs {
+      set name [get_full_name $port]
+      foreach transition {rise fall} {
+        foreach edge {rise fall} {
+          foreach side {max min} {
+            set path_ends [find_timing_paths -${edge}_from $clock -${transition}_to $port -path_delay $side \
+                             -group_path_count 1 -endpoint_path_count 1]
+            foreach path_end $path_ends {
+              set delay [$path_end data_arrival_time]
+              if { $edge eq "fall" } {
+                set delay [expr { $delay - $period * 0.5e-9 }]
+              }
+              puts "ARC clock_to_output_$side $name $transition $edge $clock_slew $load [ns $delay]"
+            }
           }
-          puts "ARC clock_to_output_$side $name $transition $edge [ns $delay]"
         }
       }
     }
@@ -131,7 +119,8 @@ foreach port $outputs {
 }
 
 # CLOCK TREE
-# Arrival at every register clock pin of this level, macros left out
+# Arrival at every register clock pin of this level, macros left out, from an ideal edge at the clock pin
+set_view_edges 0 "" {}
 set skip [::clock_arrival::macros]
 foreach side {min max} {
   foreach edge {rise fall} {
@@ -145,7 +134,7 @@ foreach side {min max} {
       }
     }
     if { [llength $found] } {
-      puts "ARC clock_tree_$side [get_full_name [lindex $clock_ports 0]] $edge - [ns [tcl::mathfunc::$side {*}$found]]"
+      puts "ARC clock_tree_$side [get_full_name [lindex $clock_ports 0]] $edge - - - [ns [tcl::mathfunc::$side {*}$found]]"
     }
   }
 }

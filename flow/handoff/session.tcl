@@ -44,24 +44,29 @@ proc read_mode { sdc spef } {
   read_parasitics $spef
 }
 
-# A timing view is written without a driver on the clock port, which write_timing_model would count into every
-# arc. The tile's SDC leaves it out by itself when ::timing_view is set, and the top's is filtered here.
-proc drop_clock_drivers {} {
+# EDGE RATES OF THE VIEW'S TABLES
+# A view's clock-to-output tables are indexed by the edge at the clock pin and the load, and its setup and hold
+# constraints by the edges at the clock pin and at the data pin, since at the chip neither edge is the ideal or
+# sg13g2_buf_2 edge that the block's own SDC gives: run r10 measured 0.26 ns at an input of the tile fed from the
+# neighboring tile, 0.17 ns at tile 0's scan input fed from the west end, and 0.08 ns at the tiles' clock pins, at
+# the slow corner. Each list covers those edges at both corners, with room on either side.
+set ::view_clock_slews {0.02 0.08 0.2}
+set ::view_data_slews {0.02 0.1 0.3 0.8}
+
+# Sets the edge rate at the clock port and at every data input, with no driving cell on either: the SDC's driving
+# cells are kept out by drop_port_drivers.
+proc set_view_edges { clock_slew data_slew inputs } {
+  set clock [lindex [all_clocks] 0]
+  set_input_transition $clock_slew [get_ports [lmap source [get_property $clock sources] { get_full_name $source }]]
+  if { [llength $inputs] && $data_slew ne "" } {
+    set_input_transition $data_slew $inputs
+  }
+}
+
+# A view measured at set edge rates is measured without the SDC's driving cells, which would set the edges and add
+# their own delay. The SDC's other commands are read as written.
+proc drop_port_drivers {} {
   set ::timing_view 1
   rename ::set_driving_cell ::set_driving_cell_of_sdc
-  proc ::set_driving_cell { args } {
-    set clocked {}
-    foreach clock [all_clocks] {
-      foreach source [get_property $clock sources] {
-        lappend clocked [get_full_name $source]
-      }
-    }
-    set ports [lmap port [get_ports [lindex $args end]] {
-      if { [get_full_name $port] in $clocked } { continue }
-      set port
-    }]
-    if { [llength $ports] } {
-      set_driving_cell_of_sdc {*}[lrange $args 0 end-1] $ports
-    }
-  }
+  proc ::set_driving_cell { args } {}
 }

@@ -11,7 +11,9 @@ set spef $::env(HANDOFF_SPEF)
 load_design $::env(HANDOFF_ODB) $::env(HANDOFF_LIBS)
 
 # MODE
-drop_clock_drivers
+# No driving cell on any port: write_timing_model would count the clock port's into every arc, and the tables below
+# are measured at set edge rates instead.
+drop_port_drivers
 read_mode $::env(HANDOFF_SDC) $spef
 report_parasitic_annotation
 
@@ -30,7 +32,9 @@ write_timing_model -library_name ${level}_${mode}_${corner} -cell_name $level $v
 # write_timing_model takes the delay at the port with only the block's own net on it and subtracts the driver's
 # delay into that net from every table entry, so a chip that looks the tables up with its own net's capacitance
 # gets a delay short by the block's wire. On the tile's east outputs that was up to 0.23 ns at the slow corner.
-# The tables are therefore measured here at each of their load points and written in by output_tables.py.
+# The tables are therefore measured here at each of their load points, and at each edge rate of the clock pin
+# (::view_clock_slews), and written in by output_tables.py. The load of a point is what the chip puts on the pin;
+# output_tables.py adds the pin's own capacitance to the index, since the timer adds it to the load it looks up.
 set stream [open $view]
 set loads [lsort -real -unique [regexp -all -inline {[0-9]+\.[0-9]+} \
   [join [regexp -all -inline {index_1\s*\("[^"]*"\)} [read $stream]]]]]
@@ -41,31 +45,36 @@ set outputs [all_outputs]
 set edges {}
 set found {}
 set stream [open $::env(HANDOFF_TABLES) w]
-foreach load $loads {
-  set_load $load $outputs
-  read_parasitics $spef
-  foreach port $outputs {
-    set name [get_full_name $port]
-    foreach transition {rise fall} {
-      foreach edge [expr { [dict exists $edges $name] ? [dict get $edges $name] : {rise fall} }] {
-        set path_end [find_timing_paths -${edge}_from $clock -${transition}_to $port -path_delay max]
-        if { $path_end eq "" } {
-          continue
+foreach clock_slew $::view_clock_slews {
+  set_view_edges $clock_slew "" {}
+  foreach load $loads {
+    set_load $load $outputs
+    read_parasitics $spef
+    foreach port $outputs {
+      set name [get_full_name $port]
+      foreach transition {rise fall} {
+        foreach edge [expr { [dict exists $edges $name] ? [dict get $edges $name] : {rise fall} }] {
+          set path_end [find_timing_paths -${edge}_from $clock -${transition}_to $port -path_delay max]
+          if { $path_end eq "" } {
+            continue
+          }
+          set delay [expr { [$path_end data_arrival_time] - ($edge eq "fall" ? $half_period : 0) }]
+          puts $stream [format "%s %s %s %s %s %.6f %.6f" $name $transition $edge $clock_slew $load \
+            [expr { $delay * 1e9 }] [get_property $port slew_max_$transition]]
+          dict lappend found $name $edge
         }
-        set delay [expr { [$path_end data_arrival_time] - ($edge eq "fall" ? $half_period : 0) }]
-        puts $stream [format "%s %s %s %s %.6f %.6f" $name $transition $edge $load [expr { $delay * 1e9 }] \
-          [get_property $port slew_max_$transition]]
-        dict lappend found $name $edge
       }
     }
+    set edges [dict map {name seen} $found { lsort -unique $seen }]
   }
-  set edges [dict map {name seen} $found { lsort -unique $seen }]
 }
 
 # CLOCK TREE ARCS
 # With macros in the design write_timing_model can give a latest arrival below the earliest (the block's views
 # read 1.34 and 2.12 ns at the slow corner), so both arcs are set to the arrival range at this level's own
-# registers, macros left out.
+# registers, macros left out. They are scalar, measured from an ideal edge at the clock pin; the timer does not
+# time paths through them.
+set_view_edges 0 "" {}
 set macros [::clock_arrival::macros]
 foreach side {min max} {
   foreach edge {rise fall} {
@@ -75,7 +84,7 @@ foreach side {min max} {
         lappend times {*}[dict values [::clock_arrival::edges [lindex [$pin vertices] 0] $edge $side]]
       }
     }
-    puts $stream [format "%s %s tree_%s - %.6f -" [get_full_name [get_property $clock sources]] $edge $side \
+    puts $stream [format "%s %s tree_%s - - %.6f -" [get_full_name [get_property $clock sources]] $edge $side \
       [expr { [tcl::mathfunc::$side {*}$times] * 1e9 }]]
   }
 }
@@ -89,7 +98,7 @@ foreach port [all_inputs] {
                    -unique_paths_to_endpoint]
   set bounded [lmap path_end $path_ends { $path_end is_path_delay }]
   if { [llength $bounded] && 0 ni $bounded } {
-    puts $stream "[get_full_name $port] - asynchronous - - -"
+    puts $stream "[get_full_name $port] - asynchronous - - - -"
   }
 }
 close $stream
