@@ -178,12 +178,12 @@ def main():
     except (Unread, OSError, ValueError) as error:
         sys.exit(f"edge_table: {error}")
 
-    print(f"EDGES OF RUN {args.tag}: worst path through each tile edge, flat (F) and with the tile views (V), ns")
+    print(f"EDGES OF RUN {args.tag}: worst path through each tile edge, flat (F) and with the tile views (V), ns;")
+    print(f"launch and capture clock at the tile's clock pin or the register's, margin = {args.tolerance} less |V-F|")
     print()
-    header = ("mode", "check", "edge", "", "slack", "launch clk", "clk-to-out", "wire", "constraint",
-              "capture clk", "V-F", "margin to 0.04")
-    print(" | ".join(f"{item:>12s}" if index > 2 else f"{item:<20s}" if index == 2 else f"{item:<5s}"
-                     for index, item in enumerate(header)))
+    header = ("mode", "check", "edge", "", "slack", "launch", "clk-out", "wire", "constr", "capture", "V-F",
+              "margin")
+    print(row(header))
     for mode, corner, boundary, parts in rows:
         check = "setup slow" if corner == "slow" else "hold fast"
         difference = parts["view"]["slack"] - parts["flat"]["slack"]
@@ -194,8 +194,7 @@ def main():
                      f"{item['wire']:.4f}", f"{item['constraint']:.4f}", f"{item['capture clock']:.4f}",
                      f"{difference:+.4f}" if kind == "view" else "",
                      f"{args.tolerance - abs(difference):+.4f}" if kind == "view" else ""]
-            print(" | ".join(f"{cell:>12s}" if index > 2 else f"{cell:<20s}" if index == 2 else f"{cell:<5s}"
-                             for index, cell in enumerate(cells)))
+            print(row(cells))
     print()
     print("EDGE RATES AND LOADS ON THE WORST PATHS (F flat, V views): input pin, capturing clock pin, launching "
           "clock pin, output load (pF)")
@@ -205,7 +204,7 @@ def main():
             item = parts[kind]
             cells.append(" ".join("-" if item[key] is None else f"{item[key]:.4f}"
                                   for key in ("input slew", "capture slew", "launch slew", "output load")))
-        print(f"{mode:<5s} {corner:<4s} {NAMES.get(boundary, f'into tile {boundary}'):<22s} F {cells[0]}   V {cells[1]}")
+        print(f"{mode:<5s} {corner:<4s} {NAMES.get(boundary, f'into tile {boundary}'):<24s} F {cells[0]}   V {cells[1]}")
     print()
     print("EDGE RATES AT THE TILES' INPUT PINS OVER ALL INPUTS (flat: at the first gate inside the tile), ns")
     for mode, corner, kind, edges in edge_rates:
@@ -218,6 +217,12 @@ def main():
         for key, values in sorted(slews.items()):
             print(f"{mode:<5s} {corner:<4s} {kind:<4s} {key:<5s} pins {len(values):5d}  least {min(values):.4f}  "
                   f"median {statistics.median(values):.4f}  most {max(values):.4f}")
+
+
+def row(cells):
+    widths = (5, 10, 24, 1) + (8,) * (len(cells) - 4)
+    return " ".join(f"{cell:<{width}s}" if index < 4 else f"{cell:>{width}s}"
+                    for index, (cell, width) in enumerate(zip(cells, widths))).rstrip()
 
 
 if __name__ == "__main__":

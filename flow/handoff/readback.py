@@ -125,11 +125,12 @@ def main():
     constraints = args.work / f"{label}.sdc"
     constraints.unlink(missing_ok=True)
     # Every load point of the view's delay tables, less the pin's own capacitance that each index includes
-    table_loads = set()
+    port_table_loads = {}
     for (port, _, _), table in tables.items():
         if "index_2" in table.attributes:
-            table_loads.update(round(value - capacitance.get(port, 0.0), 5)
-                               for value in liberty.numbers(table.attributes["index_2"]))
+            port_table_loads.setdefault(port, set()).update(
+                round(value - capacitance.get(port, 0.0), 5) for value in liberty.numbers(table.attributes["index_2"]))
+    table_loads = set().union(*port_table_loads.values())
     environment = dict(os.environ, HANDOFF_ODB=args.odb, HANDOFF_LIBS=args.libs, HANDOFF_SDC=args.sdc,
                        HANDOFF_SPEF=args.spef, HANDOFF_CONSTRAINTS=str(constraints),
                        HANDOFF_LOADS=" ".join(f"{load:.5f}" for load in sorted(table_loads)))
@@ -203,6 +204,9 @@ def main():
                         report(False, f"{name}: the flat design has a path of {flat[key]:.5f} ns and the view no arc")
                         continue
                     load = loads.get(port) if data_slew == "-" else float(data_slew)
+                    # The session measures every output at every load of any table; a table is compared at its own
+                    if data_slew != "-" and round(load, 5) not in port_table_loads.get(port, set()):
+                        continue
                     if load is None:
                         report(False, f"{port}: no load in the mode's SDC to read its delay table at")
                         continue
