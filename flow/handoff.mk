@@ -126,12 +126,18 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_TILE_VIEW_RULES,$(corn
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_CHECK_RULES,vtx_tile,all,$(corner))))
 
 # READ-BACK
-# Each timing view against flat timing of its own routed database at its corner. Every view is checked even
-# after one fails, so that one run lists them all.
+# Each timing view against flat timing of its own routed database at its corner, as many side by side as make's -j
+# allows. Every view is checked even after one fails (-k), so that one run lists them all, and a view passes only
+# on its own PASS line.
+HANDOFF_CHECKS = $(HANDOFF_VIEWS) $(HANDOFF_TILE_VIEWS)
+
 handoff-check:
-	@failed=""; \
-	for view in $(HANDOFF_VIEWS) $(HANDOFF_TILE_VIEWS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check-$$view || failed="$$failed $$view"; \
+	@mkdir -p $(HANDOFF_OUT)/readback; \
+	rm -f $(foreach view,$(HANDOFF_CHECKS),$(HANDOFF_OUT)/readback/$(subst -,_,$(view)).txt); \
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(addprefix handoff-check-,$(HANDOFF_CHECKS)); \
+	failed=""; \
+	for view in $(subst -,_,$(HANDOFF_CHECKS)); do \
+	  grep -q "^readback $$view: PASS" $(HANDOFF_OUT)/readback/$$view.txt 2>/dev/null || failed="$$failed $$view"; \
 	done; \
 	grep -h '^readback ' $(HANDOFF_OUT)/readback/*.txt > $(HANDOFF_OUT)/readback.txt || true; \
 	if [ -n "$$failed" ]; then echo "HANDOFF READBACK FAIL:$$failed"; exit 1; fi; \
