@@ -11,9 +11,9 @@ row between them. It runs on one clock, clk_core, at 150 MHz or at 137.5 MHz
 interface document, and the formats in the specification.
 
 These notes are for the engineer who places the block in the chip. The
-figures name the run that made them. The databases are those of run r10,
-the ``make signoff`` run of release 1.4, in which the tile and the block
-are signed off at both speed grades. Section Open items lists the known
+figures name the run that made them. The databases are those of run r11,
+the ``make signoff`` run of release 1.4.1, in which the tile and the block
+are signed off at both speed grades and every project check passes. Section Open items lists the known
 weaknesses.
 
 Release 1.4 rebuilds both levels for 6.666 ns, and the same layout is signed
@@ -25,6 +25,13 @@ database, view and netlist is new, so the chip must take all of release
 1.4's. A chip at 137.5 MHz takes the same views and the 137.5 MHz
 constraints (below). Release 1.3 remains the 137.5 MHz release of its own
 layout.
+
+Release 1.4.1 is release 1.4's block built again: the RTL, outline, pins,
+port budgets and tile layout are the same, and the block's layout, its
+timing views and the tile's timing views are new. The tile views' tables
+are now indexed by the edges at the tile's clock and data pins (Timing
+views, below). A chip that took release 1.4 takes all of release 1.4.1's
+views and databases.
 
 Pins
 ----
@@ -62,22 +69,22 @@ own registers (tiles and SRAMs left out), in the functional mode.
 =============  ==============  ==============  ==============
 Level          Slow            Typical         Fast
 =============  ==============  ==============  ==============
-``vtx_top``    2.421 ns        1.520 ns        1.023 ns
+``vtx_top``    2.419 ns        1.519 ns        1.022 ns
 ``vtx_tile``   1.541 ns        0.961 ns        0.637 ns
 =============  ==============  ==============  ==============
 
-Both rows are from the sign-off of run r10 and hold at both speed grades.
-The block's row is 0.01 ns later at the slow corner than in release 1.3
-(2.410 ns), and the tile's 0.06 ns earlier (1.600 ns). The ECO round delays
+Both rows are from the sign-off of run r11 and hold at both speed grades.
+The tile is that of release 1.4 (run r10), and the block's row is within
+0.002 ns of release 1.4's. The ECO round delays
 the block's own tree to the tiles' mean register arrival.
 
-* The block's port registers clock within 0.059 ns of that mean at every
-  corner, and the tile's within 0.118 ns (sign-off, run r10), inside what
+* The block's port registers clock within 0.062 ns of that mean at every
+  corner, and the tile's within 0.118 ns (sign-off, run r11), inside what
   the port budgets allow.
 * Across every register of the block and the tiles, flat, the skew is
-  0.625 ns at the slow corner and 0.227 ns at the fast corner (limit
-  0.7 ns), and the latest register clocks 2.783 ns after the pin at the slow
-  corner (run r10, the project's flat clock check). The SRAMs are clocked
+  0.531 ns at the slow corner and 0.191 ns at the fast corner (limit
+  0.7 ns), and the latest register clocks 2.680 ns after the pin at the slow
+  corner (run r11, the project's flat clock check). The SRAMs are clocked
   0.25 ns ahead of the registers around them, and the earliest clock pin is
   that of result bank 0.
 * The Liberty views carry the tree inside their setup, hold and
@@ -87,8 +94,8 @@ the block's own tree to the tiles' mean register arrival.
 * The clock tree arcs of the block's views (``min_clock_tree_path`` and
   ``max_clock_tree_path``) give the earliest and latest latency to the
   block's own registers, for a tree builder that balances a macro by them.
-  The tiles' registers are not among them, and they clock up to 2.761 ns
-  after the pin (above).
+  The tiles' registers are not among them, and their latest clock pin,
+  tile 2's lock-up latch, is 2.680 ns after the pin (above).
 * In the shift mode the clock runs at 40 ns (25 MHz).
 
 Port timing
@@ -98,8 +105,8 @@ The port budgets are those of the interface document (Port timing). The SDC
 views restate them counted from the clock edge at the clk_core pin at each
 corner, by adding the clock arrival at the register from which the budgets
 count. For example, at the slow corner a ``cl_data`` bit of the functional
-mode may arrive up to 5.442 ns after the clock edge at clk_core at either grade
-(run r10), since the budgets do not scale with the period.
+mode may arrive up to 5.440 ns after the clock edge at clk_core at either grade
+(run r11), since the budgets do not scale with the period.
 
 Reset
 -----
@@ -144,9 +151,9 @@ whole chain            2,497, 2,499, 2,499, 2,499 flip-flops and
 
 The flow stitches the east end's flip-flops, the result packer's input
 registers of release 1.4 among them, into four bands. The project's scan
-shift check shifted 128 to 130 bits through each chain of release 1.4's
+shift check shifted 128 to 130 bits through each chain of release 1.4.1's
 block, all of them right after the chain's length in shift cycles (run
-r10).
+r11).
 
 * Shift with ``scan_en`` high, ``test_mode`` high and ``rst_n`` high, at
   clk_core of at most 25 MHz (the shift mode of the SDC).
@@ -172,13 +179,13 @@ the TopMetal2 straps.
 =====================================  ======================  ==========
 Figure                                 Value                   Run
 =====================================  ======================  ==========
-static IR drop of the block, 150 MHz   0.31%                   r10
-static IR drop of a tile, 150 MHz      0.29%                   r10
-power of the block, workload, 150 MHz  136.4 mW                r10
-power of the block, 137.5 MHz          125.1 mW                r10
-current of the block at 1.20 V         113.7 mA at 150 MHz     r10
-power of one tile, 150 / 137.5 MHz     25.44 / 23.33 mW        r10
-power of the block idling, 150 MHz     22.6 mW                 r10
+static IR drop of the block, 150 MHz   0.31%                   r11
+static IR drop of a tile, 150 MHz      0.29%                   r11
+power of the block, workload, 150 MHz  136.4 mW                r11
+power of the block, 137.5 MHz          125.1 mW                r11
+current of the block at 1.20 V         113.7 mA at 150 MHz     r11
+power of one tile, 150 / 137.5 MHz     25.44 / 23.33 mW        r11
+power of the block idling, 150 MHz     22.6 mW                 r11
 =====================================  ======================  ==========
 
 The power is sign-off's figure at the typical corner (1.20 V, 25 C) on the
@@ -251,7 +258,7 @@ Timing views
 Every view comes from one writer, ``flow/handoff/view.sh``. It writes the
 view with ``write_timing_model`` in an OpenROAD session of its own, on the
 routed database with sign-off's SPEF of that corner and the mode's SDC, with
-clock uncertainty and the clock port's driver taken out, since the chip
+clock uncertainty and every port's driving cell taken out, since the chip
 applies its own. A session holds one corner, because a view written with
 several corners loaded takes the slow corner's clock-to-output. The same
 script then reads the view back (below), and a view that fails is removed.
@@ -277,15 +284,24 @@ Four parts of each view are set by ``flow/handoff/output_tables.py`` after
   that looks the table up with its own net's capacitance would get a delay
   short by the block's wire, up to 0.23 ns on the tile's east outputs at the
   slow corner. The tables hold the delay and slew measured at each of their
-  load points instead, without derates, since the chip derates them.
+  load points and at three edge rates of the clock pin (0.02, 0.08 and
+  0.2 ns) instead, without derates, since the chip derates them. The timer
+  looks a table up at the net's load plus the output pin's own capacitance,
+  which is the level's wire to the pin and is already in every measured
+  delay, so each load index is the load of the measurement plus that
+  capacitance. Looked up at the plain load, as in releases 1.0 to 1.4, the
+  broadcast output on the worst path into each tile read 0.16 ns later than
+  flat timing at the block (run r10).
 * Setup and hold constraints. The chip applies no derate to a constraint,
   so each is the margin measured with the level's own 5% derates on its
-  internal data and clock paths. The delay of the SDC's driving cell is
-  taken out of the margin, because at the chip that delay belongs to the
-  path that reaches the pin. Written underated and with the driver's delay
-  in, as in release 1.0, the tile's constraints made the block's sign-off
-  read the tile edges up to 0.19 ns kinder or 0.10 ns harsher than flat
-  timing.
+  internal data and clock paths. Each is a table of the edge rates at the
+  clock pin (0.02, 0.08, 0.2 ns) and at the data pin (0.02, 0.1, 0.3,
+  0.8 ns), measured with those edges set at the ports and no driving cell.
+  Written underated, as in release 1.0, the tile's constraints made the
+  block's sign-off read the tile edges up to 0.19 ns kinder than flat
+  timing, and measured as scalars with the edge of the SDC's
+  ``sg13g2_buf_2`` (releases 1.1 to 1.4), up to 0.07 ns kinder on a
+  broadcast input, whose edge at the block is 0.26 ns.
 * Clock tree arcs. On the block, whose tiles and SRAMs are macros,
   ``write_timing_model`` gave a latest latency below the earliest (1.34 and
   2.12 ns at the slow corner). Both arcs are set to the range of clock
@@ -296,26 +312,27 @@ Four parts of each view are set by ``flow/handoff/output_tables.py`` after
   ``rst_n`` to clk_core. The bound itself is checked by the block's
   sign-off.
 
-A constraint is a scalar, so it holds for the edge rate of the SDC's driving
-cell (``sg13g2_buf_2``) at the pin. A much slower edge makes the view kind:
-tile 0's scan inputs, driven by the west lock-up latches with 0.53 ns
-edges, read 0.14 ns kinder than flat timing before each latch got a buffer.
+An edge outside a table's index is read by extending its end segments. At
+the block of run r10 the data edges at the tile pins reach 0.79 ns at the
+slow corner and the clock edges 0.08 ns.
 
 Read-back
 ~~~~~~~~~
 
 ``flow/handoff/readback.py`` reads each view back against flat timing of
 its own routed database at its corner, with the same SPEF and the mode's
-SDC. Every input is timed from the clock edge at the clk_core pin with the
-SDC's derates, less its driving cell's delay, so that the setup and hold
-margin of each input edge can be compared with the view's constraint. Every
-output is timed to the port without derates, at the SDC's load, so that its
-earliest and latest arrival can be compared with the view's delay table.
-The clock tree arcs are compared with the earliest and latest clock arrival
-at the level's own registers.
+SDC, at every point of every table. Every input is timed from the clock
+edge at the clk_core pin with the SDC's derates, at each pair of clock and
+data edges, so that the setup and hold margin of each input edge can be
+compared with the view's constraint. Every output is timed to the port
+without derates, at each clock edge and each load of its table, so that its
+earliest and latest arrival can be compared with the view's delay table,
+looked up as the timer looks it up (load plus the pin's capacitance). The
+clock tree arcs are compared with the earliest and latest clock arrival at
+the level's own registers.
 
-A view fails when an arc differs by more than 0.002 ns (setup, hold, clock
-tree) or 0.010 ns (clock-to-output, read between the table's load points),
+A view fails when a point differs by more than 0.002 ns (setup, hold, clock
+tree) or 0.010 ns (clock-to-output),
 when the view and the flat design disagree on which arcs exist, or when a
 line of the view cannot be read, a session does not finish or its operating
 point is not that of the corner's cells. The specification (Tile timing
@@ -328,21 +345,25 @@ check (``make check-flat-timing``), which times the block twice at every
 tile edge, once flat and once with the tiles' views, and requires the two
 worst slacks to agree within 0.04 ns.
 
-Every view passes (``make handoff`` on the databases of run r10, summary in
-``build/handoff/readback.txt``). The setup, hold and clock tree arcs agree
+Every view passes (``make handoff`` on the databases of run r11, summary in
+``build/handoff/readback.txt``). The setup, hold and clock tree points agree
 to 0.00001 ns. The largest difference of each view is that of a
-clock-to-output arc, read between the table's load points.
+clock-to-output point, where the session reads the level's SPEF again at
+each load.
 
 ==========  =============  ==========================================
 Level       Corner         Largest difference, func, shift and all
 ==========  =============  ==========================================
-vtx_tile    slow           0.0037 ns
-vtx_tile    typical        0.0029 ns
-vtx_tile    fast           0.0021 ns
-vtx_top     slow           0.0051 ns
-vtx_top     typical        0.0025 ns
-vtx_top     fast           0.0020 ns
+vtx_tile    slow           0.0009 ns
+vtx_tile    typical        0.0002 ns
+vtx_tile    fast           0.0001 ns
+vtx_top     slow           0.0049 ns
+vtx_top     typical        0.0001 ns
+vtx_top     fast           0.0001 ns
 ==========  =============  ==========================================
+
+A view of the tile is compared at 20,764 points and a view of the block at
+8,152.
 
 A tile view holds 1,254 arcs in the functional mode and in the view of both
 modes, and 1,252 in the shift mode, and a view of the block 488 in either
@@ -350,7 +371,9 @@ mode (480 in release 1.1, whose bits 6 and 5 of ``dec_data`` were constant),
 as in release 1.2.
 
 The check was seen to fail on views made wrong on purpose, on the databases
-of runs t08 and p12e. A tile view with
+of runs t08 and p12e, and, with the tables by edge rate, on r10's tile,
+where a view with one constraint point moved by 0.010 ns failed on that
+point alone. A tile view with
 one setup arc raised by 0.020 ns failed on that arc alone, the tile's slow
 view renamed as the fast one failed on its operating point and on 1,254
 arcs, and a view cut off after 600 lines failed as unreadable. The view as
@@ -361,29 +384,27 @@ Open items
 ----------
 
 Both levels are signed off at both speed grades (SIGNOFF PASS for
-``vtx_tile``, ``vtx_tile_150``, ``vtx_top`` and ``vtx_top_150``, run r10).
-These weaknesses are known:
+``vtx_tile``, ``vtx_tile_150``, ``vtx_top`` and ``vtx_top_150``, with every
+project check passing, run r11, release 1.4.1). These weaknesses are known:
 
-* The project's flat timing check fails on release 1.4. The tile views read
-  the west end's scan path into tile 0 0.049 ns kinder than flat timing, and
-  the broadcast paths into tiles 1 to 3 0.076 to 0.080 ns harsher, against
-  the 0.04 ns that the specification allows. Every such path has over
-  0.7 ns of slack at 150 MHz (run r10).
-* The tile views' setup and hold constraints and clock tree arcs are
-  scalars, measured with the edge of the tile SDC's ``sg13g2_buf_2`` at
-  each input and an ideal edge at the clock pin, so an input driven much
-  slower than a buffer would read kind.
+* The tile views lump two of the tile's wires at its pins: a broadcast
+  output's wire inside the tile and the tile's clock net. At the block the
+  tile edges read up to 0.0176 ns off flat timing (the west end's scan path
+  into tile 0), within the 0.04 ns that the specification allows (run r11).
+* The clock tree arcs are scalars from an ideal edge at the clock pin. An
+  edge outside a table's index is read by extending its end segments.
 * The functional constraints have no setup check from one tile's scan_out
   to the next tile's scan_in, a half-period path from a lock-up latch that
   only shifting uses. The shift constraints time it.
-* The block's hold slack is +0.014 ns in the shift mode and +0.052 ns in
-  the functional mode at the fast corner (run r10).
-* The tiles' mean register arrival lies 0.003 to 0.129 ns after the block's
-  own flip-flops at the slow corner (run r10), within the skew limit.
+* The block's hold slack is +0.061 ns in both modes at the fast corner, on
+  the result store's SRAM address (run r11).
+* The tiles' mean register arrival lies from 0.094 ns before to 0.033 ns
+  after the block's own flip-flops at the slow corner (run r11), within the
+  skew limit.
 * The block's power counts each tile at the tile's own workload run, which
   issues more pairs and passes fewer results than the block's workload
   gives each tile. In the block's workload the block takes 128.3 mW at
-  150 MHz (``make power-workload``, run r10).
+  150 MHz (``make power-workload``, run r11).
 * The LEF gives no metal area for the block's own wires at its pins.
 * Metal density has not been checked, because the block's GDS carries no
   metal fill. The chip's fill covers it.

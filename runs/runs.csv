@@ -36,7 +36,7 @@ m01,vtx_top,release 1.2 ECO trial: whole cone copied (setup -1.207 ns; one load 
 m02,vtx_top,release 1.2 ECO trial: cone held between the SRAMs; stopped in detailed routing (13183 violations),,,,,,,m04_match_eco.rst
 m03,vtx_top,release 1.2 ECO trial: input buffers held and repair at global route (setup -0.576 ns),-0.576,-0.766,,0,0,,m04_match_eco.rst
 m04,vtx_top,release 1.2 ECO trial: cone cut at nets found in the database; signs off but for the record row,0.067,0,0.057,0,0,327210,m04_match_eco.rst
-r08,all,make signoff from a clean checkout of 8b3d3e7; release 1.2 (tile, release 1.1 top, ECO top),0.067,0,0.057,0,0,327209,r08_release.rst
+r08,all,"make signoff from a clean checkout of 8b3d3e7; release 1.2 (tile, release 1.1 top, ECO top)",0.067,0,0.057,0,0,327209,r08_release.rst
 w01,vtx_tile,release 1.3 trial: tree of buf_2/4/8 with a buf_8 root on r08's placement; sign-off power 23.253 mW,0.294,0,0.071,0,0,294504,w05_power.rst
 w02,vtx_tile,release 1.3 trial: tree of buf_2/4 with a buf_8 root; 22.543 mW but clock slew 119 ps and skew 0.488 ns,0.025,0,0.068,0,0,,w05_power.rst
 w03,vtx_top,release 1.3 trial: top tree list with release 1.2's tile views; stopped in detailed routing,,,,,,,w05_power.rst
@@ -49,5 +49,6 @@ v01,vtx_tile,150 MHz trial: flow at 6.666 ns only; stopped before the top,0.109,
 v01t,vtx_top,150 MHz trial: SRAMs 0.25 ns early with release 1.3's tile views; rebuffer chain of 22 cells; stopped at global route,-1.060,-8.96,0.08,,,,v01_150_trials.rst
 v02,all,150 MHz trial: decoded read index and registered word decodes and result lanes; tile -0.305; top one miss between tiles' scan pins,-0.105,-0.105,0.042,,,,v01_150_trials.rst
 v03t,vtx_tile,150 MHz trial: repair margin 0.35 ns and input diodes after detailed placement with the decoded index; lane registers out of reach,0.088,0,,,,,v01_150_trials.rst
-pbD,vtx_tile,150 MHz trial: as v03t without the decoder; lane registers and diodes pass; 25.441 mW at 150 MHz,0.047,0,,,,,v01_150_trials.rst
+pbD,vtx_tile,150 MHz trial: as v03t without the decoder; lane registers and diodes pass; 25.441 mW at 150 MHz; wns from the path class script before its fix (sign-off +0.187),0.047,0,,,,,v01_150_trials.rst
 r10,all,make signoff from a clean checkout of edd28bb; release 1.4; four sign-offs pass; flat timing own check fails (tile 25.441 / 23.328 mW; block 136.418 / 125.086 mW at 150 / 137.5 MHz),0.111,0,0.014,0,0,317683,r10_release.rst
+r11,all,make signoff from a clean checkout of c7c5443; release 1.4.1; tile views by edge rate; four sign-offs and every own check pass; tile edges within 0.0176 ns of flat (tile 25.441 / 23.328 mW; block 136.412 / 125.080 mW at 150 / 137.5 MHz),0.222,0,0.061,0,0,317694,r11_release.rst

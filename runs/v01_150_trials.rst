@@ -73,8 +73,17 @@ drops its setup check and the shift mode times it.
 The path classes matched sign-off exactly on r09 (run m01), but on pbD's
 tile they read the worst path 0.14 ns below sign-off's own timing of it
 (+0.047 against +0.187 ns, same database, the SPEF of ``make
-tile-abstract``). The cause was not found, so the trial figures above are
-the script's and sign-off's figures stand in the release record.
+tile-abstract``). The cause was not found then, so the trial figures above
+are the script's and sign-off's figures stand in the release record. It was
+found later on r10's tile, which repeats pbD: the tree builder escapes the
+slashes in the names of the gated clocks' buffers and nets, sign-off's
+extraction names them plainly, and the script read the SPEF against the
+flow's names, so the gated trees timed without their wires and the capture
+clock of the worst path arrived 0.131 ns early. The script now renames them
+as sign-off does, reads the SPEF before the SDC as well, and stops on any
+partly annotated net; on r10 it gives sign-off's worst slack at both levels
+(tile +0.187, top +0.111 ns). The tile figures of v03t and pbD above are the
+old script's.
 
 The top of v02 coloured by unit is ``runs/top_units_v02.png``. Not judged in
 these trials: power, DRC, LVS, the own checks and the views.
