@@ -120,7 +120,11 @@ announced clusters             then handled normally.
 Cluster word with no open      The word is discarded. ``orphan`` is set in the
 event                          next event that is recorded.
 Header with no free record     The header and its cluster words are discarded,
-slot                           and the event counts as lost.
+slot                           and the event counts as lost. A discarded event
+                               ends as a recorded one does, at its announced
+                               count or at a header or configuration word to
+                               address 0 to 5. Cluster words after it are
+                               orphans.
 Configuration word with no     The register takes the new value at once, and
 free record slot               its configuration record waits in the intake.
                                While any configuration record waits, every
@@ -440,9 +444,11 @@ cycles per event, with record spacing          35    30    30
 requirement                                    48    48    48
 =============================================  ====  ====  ====
 
-A backlog of events with fewer than two clusters must be decided at one event
-every 4 cycles or faster, one cycle above the record spacing. The testbench
-checks this figure in its fifo run.
+The table and the backlog of events with fewer than two clusters, at one
+event every 4 cycles (one cycle above the record spacing), count records that
+the scheduler reads from its own bank. Each read that a write refuses while
+the scheduler reads the intake's bank (Bank ownership and swap) adds one
+cycle. The testbench checks the backlog's median interval in its fifo run.
 
 The input needs 17 cycles per 16-cluster event, so a sustained stream at line
 rate fills the store and the finder is held back by ``cl_almost_full``. The
@@ -457,11 +463,11 @@ Step                                                            Cycles  Total
 ==============================================================  ======  =====
 input register, decode, descriptor through the write queue      4       4
 scheduler read of the descriptor (address, SRAM, register)      3       7
-descriptor, loads and pair issue to the last pair (4 tiles)     35      42
-tile row and tile pipeline, NUM_TILES + L                       24      66
-input register, packing and the last SRAM write                 3       69
-combiner read of the last address                               3       72
-checks and output register                                      3       75
+descriptor, loads and pair issue to the last pair (4 tiles)     34      41
+tile row and tile pipeline, NUM_TILES + L                       24      65
+input register, packing and the last SRAM write                 3       68
+combiner read of the last address                               2       70
+checks and output register                                      3       73
 ==============================================================  ======  =====
 
 The requirement is 96 cycles. The testbench measures the figure.
@@ -650,8 +656,8 @@ rst_n      3.0 ns for the route from the top's         0 ns
            synchronizer along the corridor
 =========  ==========================================  ==========================
 
-The budgets cover a spread of up to 0.176 ns at the slow corner, where the
-outputs bind, and up to 0.147 ns at the fast corner, where the inputs bind.
+The budgets cover a spread of up to 0.176 ns at the slow corner and up to
+0.147 ns at the fast corner, where the outputs bind at both corners.
 Each release's run record gives the spread of its tile.
 
 Tile timing views
