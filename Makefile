@@ -10,7 +10,7 @@ THREADS ?= 8
 # checks read the SDCs at this period; each sign-off configuration sets its own grade's period.
 export CLK_CORE_PERIOD_NS ?= 6.666
 
-.PHONY: all model test test-150 coverage mutants ci top-early-synth top-early signoff clean
+.PHONY: all model test test-150 coverage mutants ci top-early-synth top-early signoff check-record test-record record-from clean
 
 all: test
 
@@ -52,7 +52,7 @@ top-early-synth: tile-abstract top-synth
 top-early: top-place
 	$(SIGNOFF) run signoff/vtx_top.toml --early $(TOP_EARLY_INPUT)
 
-ci: test test-150 coverage mutants ci-tile top-early-synth
+ci: test test-150 coverage mutants ci-tile top-early-synth test-record
 
 # FULL SIGN-OFF
 # Every level from RTL to GDS, the sign-off of each and the project's own
@@ -61,7 +61,8 @@ ci: test test-150 coverage mutants ci-tile top-early-synth
 # One build is signed off at both speed grades: the two grades' runs go side by
 # side, each level's tile before its top, whose levels check reads it.
 # All four sign-offs and the own checks run even after one fails, so that one run gives every miss.
-# SIGNOFF_ARGS=--record writes the figures of the run into runs/signoff.csv.
+# SIGNOFF_ARGS=--record writes the figures of the run into runs/signoff.csv, and check-record (below) then holds
+# the file to this run's reports.
 SIGNOFF_ARGS ?=
 SIGNOFF_GRADES ?= vtx_tile,vtx_top vtx_tile_150,vtx_top_150
 comma := ,
@@ -80,13 +81,39 @@ signoff: tile-final tile-abstract top-final top-eco-round
 	done; \
 	failed=""; for pid in $$pids; do wait $$pid || failed="$$failed sign-off"; done; \
 	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
-	  for config in $(subst $(comma), ,$(SIGNOFF_GRADES)); do \
-	    grep -q "^$$config," runs/signoff.csv || { echo "runs/signoff.csv holds no figures of $$config"; failed="$$failed record"; }; \
-	  done; \
+	  $(MAKE) --no-print-directory check-record || failed="$$failed record"; \
 	fi; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"
+
+# RUN RECORD
+# check-record: runs/signoff.csv against the figures that each configuration's report.json recorded in the same
+# run: every row equal, none missing, none of another configuration. The signoff target runs it after --record.
+# record-from: a release run in a clean clone leaves its record in the clone; this copies the clone's
+# runs/signoff.csv into this checkout and checks it against the clone's reports, before it is committed.
+# test-record: the script on hand-written reports (tests/record/README), one record that must pass and four inputs
+# that must fail.
+RECORD_REPORTS ?= build/signoff
+RECORD_FILE ?= runs/signoff.csv
+
+check-record:
+	$(PYTHON) flow/check_record.py --record $(RECORD_FILE) --reports $(RECORD_REPORTS) \
+	  $(subst $(comma), ,$(SIGNOFF_GRADES))
+
+record-from:
+	@test -n "$(CLONE)" -a -f "$(CLONE)/runs/signoff.csv" || { echo "record-from: set CLONE to the release clone"; exit 1; }
+	cp $(CLONE)/runs/signoff.csv $(RECORD_FILE)
+	$(MAKE) --no-print-directory check-record RECORD_REPORTS=$(CLONE)/build/signoff
+
+test-record:
+	$(PYTHON) flow/check_record.py --record tests/record/good.csv --reports tests/record/reports vtx_tile
+	@for bad in "stale.csv vtx_tile" "missing.csv vtx_tile" "other.csv vtx_tile" "good.csv vtx_tile vtx_top"; do \
+	  set -- $$bad; file=$$1; shift; \
+	  if $(PYTHON) flow/check_record.py --record tests/record/$$file --reports tests/record/reports $$* > /dev/null; then \
+	    echo "test-record: check_record.py passed $$file with $$*"; exit 1; fi; \
+	  echo "test-record: $$file with $$* fails, as it must"; \
+	done
 
 clean:
 	rm -rf build/flow build/signoff
