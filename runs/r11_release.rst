@@ -6,7 +6,11 @@ clone of commit ``c7c5443``, with no build reused, from 04:01 to 05:59
 (1 h 58 min). The thread counts are release 1.4's, so the tile repeats r10's
 exactly (the same ``3_5_place_dp``, ``5_2_route`` and ``6_1_fill``
 checksums), and only the tile's views, which are new, and the top differ.
-On the same build we then ran ``make edge-table EDGE_TAG=r11``, ``signoff
+The figures that this run wrote with ``--record`` stayed in its clone;
+``runs/signoff.csv`` holds those of run r12 (``runs/r12_record.rst``), the
+same command on the same commit, which gave the same verdicts and the same
+sign-off and own-check figures. On
+the same build we then ran ``make edge-table EDGE_TAG=r11``, ``signoff
 run --release`` of the four configurations, each with its own ``--out``,
 ``make handoff``, ``make check-antenna-strict``, ``make power-report`` and
 ``make power-workload``.

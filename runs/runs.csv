@@ -52,3 +52,4 @@ v03t,vtx_tile,150 MHz trial: repair margin 0.35 ns and input diodes after detail
 pbD,vtx_tile,150 MHz trial: as v03t without the decoder; lane registers and diodes pass; 25.441 mW at 150 MHz; wns from the path class script before its fix (sign-off +0.187),0.047,0,,,,,v01_150_trials.rst
 r10,all,make signoff from a clean checkout of edd28bb; release 1.4; four sign-offs pass; flat timing own check fails (tile 25.441 / 23.328 mW; block 136.418 / 125.086 mW at 150 / 137.5 MHz),0.111,0,0.014,0,0,317683,r10_release.rst
 r11,all,make signoff from a clean checkout of c7c5443; release 1.4.1; tile views by edge rate; four sign-offs and every own check pass; tile edges within 0.0176 ns of flat (tile 25.441 / 23.328 mW; block 136.412 / 125.080 mW at 150 / 137.5 MHz),0.222,0,0.061,0,0,317694,r11_release.rst
+r12,all,"make signoff from a clean checkout of c7c5443 with --record; release 1.4.1 built again for runs/signoff.csv; four sign-offs and every own check pass; every figure of r11 repeated (tile 25.441 / 23.328 mW; block 136.412 / 125.080 mW at 150 / 137.5 MHz)",0.222,0,0.061,0,0,317694,r12_record.rst
